@@ -1,10 +1,13 @@
 include = "signoff/quemado_ce.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/quemado_ce.v"
-def = "build/final/quemado_ce.def"
-gds = "build/final/quemado_ce.gds"
+synth = "$build/synth/quemado_ce.v"
+def = "$build/final/quemado_ce.def"
+gds = "$build/final/quemado_ce.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +66,7 @@ reason = "timing offsets are multiples of 16 samples, so the four low bits of of
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so the bit that tells them apart is not read"
+
+[[retimed]]
+registers = ["u_interp.*"]
+reason = "synthesis renames and recodes the interpolator's product and window registers, so they have no partner by name; the equivalence proof of the synthesized netlist against the sources covers them"
