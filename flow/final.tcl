@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 11_route
+load_stage 11_eco
 
 filler_placement [env_list FILL_CELLS]
 global_connect

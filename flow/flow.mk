@@ -82,11 +82,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PDN_RAIL_WIDTH    = 0.018
 export PDN_M8_WIDTH      = 0.08
 export PDN_M8_PITCH      = 21.6
-export PDN_M8_OFFSET     = 5.495
+export PDN_M8_OFFSET     = 5.535
 export PDN_M9_WIDTH      = 1.6
 export PDN_M9_PITCH      = 10.8
 export PDN_M9_OFFSET     = 2.7
 export PDN_STACK_COLUMNS = 2
+export PDN_BANK_STACK_COLUMNS = 4
 
 # scan
 export SCAN_ENABLE_PORT = scan_en
@@ -96,6 +97,8 @@ export SCAN_CHAINS      = 8
 export SCAN_BALANCE_PCT = 5
 export SCAN_FLOP_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_L
+export TEST_MODE_PORT = test_mode
 export SCAN_SYNC_FIRST_STAGES = u_*sync*.first_stage*
 
 # slices and units
@@ -137,10 +140,12 @@ export UNBUFFERED_PORTS = core_clk fabric_clk test_mode scan_en
 # the platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
 export CTS_WIRE_LAYER = M5
 
-# timing repair after the tree and at global route; the bank figure replaces the clock's
-# 8 ps of hold uncertainty at the SRAM clock pins, and adds 50 ps for the typical-only view
+# timing repair after the tree, at global route and on the routed wires; the bank figure
+# replaces the clock's 8 ps of hold uncertainty at the SRAM clock pins, and adds 50 ps for
+# the typical-only view
 export SETUP_MARGIN          = 5
 export HOLD_MARGIN           = 10
+export ECO_HOLD_MARGIN       = 5
 export BANK_HOLD_UNCERTAINTY = 58
 export SLEW_MARGIN           = 15
 export CAP_MARGIN            = 10
@@ -268,11 +273,13 @@ check-floorplan-cases: $(PLACE_DIR)/9_scan_stitch.odb
 	        { echo "$$name: the check stopped without a verdict"; exit 1; }; \
 	done
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(PLACE_DIR)/10_cts.odb
 
 route: $(PLACE_DIR)/11_route.odb
+
+eco: $(PLACE_DIR)/11_eco.odb
 
 final: $(PLACE_DIR)/12_final.odb
 
@@ -292,8 +299,14 @@ $(PLACE_DIR)/11_route.odb: $(PLACE_DIR)/11_route.sha256
 
 $(PLACE_DIR)/11_route.def $(PLACE_DIR)/11_route.spef: $(PLACE_DIR)/11_route.odb
 
-$(PLACE_DIR)/12_final.sha256: $(PLACE_DIR)/11_route.odb FORCE
-	$(call stamp,$(PLACE_DIR)/11_route.odb flow/final.tcl flow/common.tcl flow/flow.mk,$(PNR))
+$(PLACE_DIR)/11_eco.sha256: $(PLACE_DIR)/11_route.odb FORCE
+	$(call stamp,$(PLACE_DIR)/11_route.odb $(PLACE_DIR)/11_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR))
+
+$(PLACE_DIR)/11_eco.odb: $(PLACE_DIR)/11_eco.sha256
+	$(call run_stage,flow/eco.tcl)
+
+$(PLACE_DIR)/12_final.sha256: $(PLACE_DIR)/11_eco.odb FORCE
+	$(call stamp,$(PLACE_DIR)/11_eco.odb flow/final.tcl flow/common.tcl flow/flow.mk,$(PNR))
 
 $(PLACE_DIR)/12_final.odb: $(PLACE_DIR)/12_final.sha256
 	@mkdir -p $(FINAL_DIR)

@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # banks take their supply from the M9 straps through stacks onto their M4 pins
 define_pdn_grid -name banks -macro -cells $::env(MACRO_MASTER) -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114
+# the stacks stay narrow, because M5 to M8 pads as wide as the strap break the deck's
+# maximum M7 width of 0.64 um
+add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114 -max_columns $::env(PDN_BANK_STACK_COLUMNS)
 
 pdngen
 

@@ -189,9 +189,19 @@ set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
 if {$lockup_master eq "NULL"} {
   error "no master $::env(SCAN_LOCKUP_CELL)"
 }
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  error "no master $::env(SCAN_OUT_GATE_CELL)"
+}
+set test_mode_port [[block] findBTerm $::env(TEST_MODE_PORT)]
+if {$test_mode_port eq "NULL" || [$test_mode_port getNet] eq "NULL"} {
+  error "no net on port $::env(TEST_MODE_PORT)"
+}
+set test_mode_net [$test_mode_port getNet]
 set listing [open $::env(PLACE_DIR)/scan_chains.csv w]
 puts $listing "chain,scan_in,scan_out,length,lockup_latches,instances"
 set lockups {}
+set gates {}
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [[block] findBTerm "$::env(SCAN_IN_PORTS)\[$chain\]"]
@@ -251,8 +261,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$tie eq "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
     error "[$scan_out getName] is not tied low, so the design is stitched already"
   }
+  # outside test mode the port stays low, as it was before stitching
+  set gate [odb::dbInst_create [block] $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [output_net $gate Y]
+  $gate setLocation {*}[[$buffer getInst] getLocation]
+  $gate setOrient [[$buffer getInst] getOrient]
+  $gate setPlacementStatus PLACED
+  lappend gates $gate
   $buffer_input disconnect
-  $buffer_input connect $net
+  $buffer_input connect $gated_net
   if {[llength [$tie_net getITerms]] == 1} {
     puts "removed tie cell [[$tie getInst] getName]"
     odb::dbInst_destroy [$tie getInst]
@@ -281,12 +300,12 @@ if {$stitched != $flop_count || $spread > $::env(SCAN_BALANCE_PCT)} {
   error "chains are incomplete or out of balance"
 }
 
-# legalize the latches next to their flops
+# legalize the latches and gates next to their neighbours
 # every other cell is locked meanwhile, because the legalizer would otherwise shift
 # cells all over the die to tidy the rows
 set held {}
 foreach inst [[block] getInsts] {
-  if {$inst ni $lockups && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $lockups && $inst ni $gates && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
