@@ -176,7 +176,8 @@ Later findings
        the current epoch. The correlator's epoch correction is therefore always
        zero where it matters, and its logic serves no result.
      - low
-     - None yet. The correction is harmless and is kept until the next RTL
-       change before freeze, which removes it from the correlator, the model
-       and the specification.
-     - open (listed in the README)
+     - The correction is removed from the correlator, the reference model
+       and the specification. Each lane's angle is now twice its phase.
+     - the model stops any run in which a valid pass reads a word of an
+       older epoch; no run of the testbench produces such a pass, so the check
+       guards the premise but does not exercise it

@@ -111,8 +111,8 @@ peak_valid  1      peak holds a valid pass
 pending     1      an offset has been sent and its switch has not happened
 ==========  =====  ==================================================
 
-All are zero after a core reset. For a word of epoch e read on behalf of a
-reference epoch R, the shift since the word's epoch is
+All are zero after a core reset. For a word of epoch e that the interpolator
+reads on behalf of a reference epoch R, the shift since the word's epoch is
 s(e) = (A[R] - A[e]) mod 512.
 
 Pilot extractor
@@ -145,19 +145,23 @@ Delay bin d (0 to 255) spans 1/256 of the alias span Tu/3 = 336 us, that is
 32/3 samples at the FFT rate. A path at bin d turns the pilots by d/256 of a
 turn per pilot, which is 2d steps of the 512-point table.
 
-A pass of channel ch takes the reference epoch R = E of the channel when the
-pass starts. The L lanes cover bins gL to gL + L - 1 in group g, for
-g = 0 to ceil(256/L) - 1; lanes of bins 256 and above are idle. For each group
-the correlator reads pilots m = 0 to 1872 in order, one per cycle when the bank
-is free, and every lane takes the same word. Lane l of group g (d = gL + l)
-forms, for each word (I, Q, e):
+The L lanes cover bins gL to gL + L - 1 in group g, for g = 0 to
+ceil(256/L) - 1; lanes of bins 256 and above are idle. For each group a pass of
+channel ch reads pilots m = 0 to 1872 of ch in order, one per cycle when the
+bank is free, and every lane takes the same word. Lane l of group g
+(d = gL + l) forms, for each word (I, Q):
 
-    a       = (m x (2d + 3 x s(e))) mod 512
+    a       = (2 x d x m) mod 512
     prod_re = rnd(I x C - Q x S, 5)
     prod_im = rnd(I x S + Q x C, 5)
 
 with C and S of angle a. The full products are below 2^29 in size, so prod is
 25 bits.
+
+A word is not turned for its epoch. A pass is used only when it is valid, which
+needs a full mask at its start and its end and no switch between them (see
+"Echo detector"), and the mask is cleared at every switch, so every word that a
+valid pass reads was stored in the channel's current epoch.
 
 The 1,873 pilots are split into eight runs: run j = 0 to 6 holds m = 234j to
 234j + 233, and run 7 holds m = 1638 to 1872 (235 pilots). Each lane

@@ -207,6 +207,7 @@ package ce_model_pkg;
     bit [1:0] start_epoch[CHANNELS];
     bit       start_full[CHANNELS];
     bit       start_peak_valid[CHANNELS];
+    bit       start_mixed[CHANNELS];
     longint   pass_max[CHANNELS];
     bit       pass_marked[CHANNELS];
     int       pass_earliest[CHANNELS];
@@ -417,10 +418,8 @@ package ce_model_pkg;
     endfunction
 
     function void start_pass(int ch);
-      int word_shift;
       int re[PILOTS];
       int im[PILOTS];
-      int base[PILOTS];
       int angle;
       int step;
       int run;
@@ -440,17 +439,17 @@ package ce_model_pkg;
       pass_channel = ch;
       pass_threshold = (peak[ch] * threshold) >>> 8;
 
-      // words and epoch turn per pilot
+      // words of the pass
+      start_mixed[ch] = 0;
       for (int m = 0; m < PILOTS; m++) begin
         if (word_valid[ch][m]) begin
           re[m] = word_re[ch][m];
           im[m] = word_im[ch][m];
-          word_shift = epoch_shift(ch, epoch[ch], word_epoch[ch][m]);
-          base[m] = (m * 3 * word_shift) & 511;
+          if (word_epoch[ch][m] != epoch[ch])
+            start_mixed[ch] = 1;
         end else begin
           re[m] = 0;
           im[m] = 0;
-          base[m] = 0;
         end
       end
 
@@ -469,10 +468,8 @@ package ce_model_pkg;
         acc_im = 0;
         bin_power = 0;
         for (int m = 0; m < PILOTS; m++) begin
-          int a;
-          a = (base[m] + angle) & 511;
-          acc_re += (longint'(re[m]) * cos_table[a] - longint'(im[m]) * sin_table[a] + 16) >>> 5;
-          acc_im += (longint'(re[m]) * sin_table[a] + longint'(im[m]) * cos_table[a] + 16) >>> 5;
+          acc_re += (longint'(re[m]) * cos_table[angle] - longint'(im[m]) * sin_table[angle] + 16) >>> 5;
+          acc_im += (longint'(re[m]) * sin_table[angle] + longint'(im[m]) * cos_table[angle] + 16) >>> 5;
           angle = (angle + step) & 511;
           if (m == run_end) begin
             r_re = sat(rnd(acc_re, 17), 16);
@@ -509,6 +506,11 @@ package ce_model_pkg;
       pass_result = 0;
       if (!pass_valid)
         return;
+
+      // stop on a word of an older epoch, because the correlator turns no word
+      // for its epoch and only the mask clear at a switch keeps them out
+      if (start_mixed[ch])
+        $fatal(1, "ce_model: valid pass of channel %0d read a word of an older epoch", ch);
 
       peak[ch] = pass_max[ch];
       peak_valid[ch] = 1;

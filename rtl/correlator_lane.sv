@@ -4,7 +4,6 @@ module correlator_lane (
   input  logic               phase_valid,
   input  logic               phase_first,
   input  logic [7:0]         bin,
-  input  logic [8:0]         shared_phase,
 
   input  logic signed [17:0] word_re,
   input  logic signed [17:0] word_im,
@@ -43,7 +42,7 @@ module correlator_lane (
   always_ff @(posedge clk) begin
     if (phase_valid)
       phase <= phase_base + bin;
-    angle <= {phase_base, 1'b0} + shared_phase;
+    angle <= {phase_base, 1'b0};
   end
 
   // twiddle

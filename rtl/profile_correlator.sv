@@ -7,8 +7,6 @@ module profile_correlator #(
 
   input  logic                pass_req_valid,
   input  logic [1:0]          pass_req_channel,
-  input  logic [7:0]          epoch,
-  input  logic [143:0]        epoch_pos,
 
   output logic                bank_req,
   output logic [1:0]          bank_sel,
@@ -54,7 +52,6 @@ module profile_correlator #(
   logic        pass_on;
   logic        pass_start_q;
   logic [1:0]  pass_channel_q;
-  logic [1:0]  reference_epoch;
   logic        bin_valid_q;
   logic        pass_end_q;
 
@@ -66,7 +63,6 @@ module profile_correlator #(
   logic [1:0]  read_bank [3];
 
   logic [38:0] read_word;
-  logic [8:0]  receive_pilot;
   logic [7:0]  receive_count;
   logic [2:0]  receive_run;
   logic        receive_run_last;
@@ -75,18 +71,11 @@ module profile_correlator #(
   logic               word_valid;
   logic signed [17:0] word_re;
   logic signed [17:0] word_im;
-  logic [1:0]         word_epoch;
-  logic [8:0]         word_pilot;
   logic               word_first;
   logic               word_run_first;
   logic               word_run_last;
   logic               word_group_last;
 
-  logic [8:0]         reference_position;
-  logic [8:0]         word_position;
-  logic [8:0]         epoch_shift;
-  logic [8:0]         pilot_triple;
-  logic [8:0]         shared_phase;
   logic               phase_first;
   logic               phase_group_last;
   logic               shift_first;
@@ -153,12 +142,6 @@ module profile_correlator #(
     end
   end
 
-  // reference epoch, taken in the pass_start cycle in which the detector records the epoch too
-  always_ff @(posedge clk) begin
-    if (pass_start_q)
-      reference_epoch <= epoch[2 * pass_channel_q +: 2];
-  end
-
   assign pass_start = pass_start_q;
   assign pass_channel = pass_channel_q;
   assign busy = pass_on || queue_count != 3'd0;
@@ -211,11 +194,9 @@ module profile_correlator #(
 
   always_ff @(posedge clk) begin
     if (rst || pass_start_q) begin
-      receive_pilot <= '0;
       receive_count <= '0;
       receive_run <= '0;
     end else if (read_valid[2]) begin
-      receive_pilot <= receive_group_last ? 9'd0 : receive_pilot + 9'd1;
       receive_count <= receive_run_last ? 8'd0 : receive_count + 8'd1;
       if (receive_run_last)
         receive_run <= receive_run + 3'd1;
@@ -235,27 +216,16 @@ module profile_correlator #(
   always_ff @(posedge clk) begin
     word_re <= read_word[36] ? read_word[35:18] : 18'sd0;
     word_im <= read_word[36] ? read_word[17:0] : 18'sd0;
-    word_epoch <= read_word[38:37];
-    word_pilot <= receive_pilot;
     word_first <= receive_run == 3'd0 && receive_count == 8'd0;
     word_run_first <= receive_count == 8'd0;
     word_run_last <= receive_run_last;
     word_group_last <= receive_group_last;
   end
 
-  // epoch correction
-  assign reference_position = epoch_pos[9 * {pass_channel_q, reference_epoch} +: 9];
-  assign word_position = epoch_pos[9 * {pass_channel_q, word_epoch} +: 9];
-
+  // two stages keep the lanes' timing of the pass markers
   always_ff @(posedge clk) begin
-    epoch_shift <= reference_position - word_position;
-    pilot_triple <= word_pilot + {word_pilot[7:0], 1'b0};
     shift_first <= word_first;
     shift_group_last <= word_group_last;
-  end
-
-  always_ff @(posedge clk) begin
-    shared_phase <= pilot_triple * epoch_shift;
     phase_first <= shift_first;
     phase_group_last <= shift_group_last;
   end
@@ -305,7 +275,6 @@ module profile_correlator #(
       .phase_valid  (stage_valid[2]),
       .phase_first  (phase_first),
       .bin          (8'(lane_base + 8'(l))),
-      .shared_phase (shared_phase),
       .word_re      (delay_re[2]),
       .word_im      (delay_im[2]),
       .acc_valid    (stage_valid[6]),

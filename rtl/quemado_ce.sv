@@ -203,8 +203,6 @@ module quemado_ce #(
     .scan_en          (scan_en),
     .pass_req_valid   (sym_end_valid),
     .pass_req_channel (sym_end_channel),
-    .epoch            (epoch),
-    .epoch_pos        (epoch_pos),
     .bank_req         (cor_req),
     .bank_sel         (cor_bank),
     .bank_addr        (cor_addr),
