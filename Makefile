@@ -50,6 +50,8 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/scan.mk
+include scripts/xprop.mk
+include scripts/checks.mk
 
 .PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow clean FORCE
 
@@ -66,8 +68,11 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # the whole layout from the sources, then the whole sign-off run and the project's own checks
-signoff: gds scan-shift
-	signoff run $(SIGNOFF_CONFIG)
+signoff: gds
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) || echo $$? > $(BUILD)/signoff.failed
+	$(MAKE) -k own-checks
+	@test ! -e $(BUILD)/signoff.failed
 
 # the testbench with its mutants and the flow through placement run side by side
 ci:

@@ -60,7 +60,7 @@ South edge: the AHB-Lite slave on ``fabric_clk`` (``ahb_hsel``,
 ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hrdata[31:0]``,
 ``ahb_hresp``, ``ahb_hresetn``), ``core_clk``, ``fabric_clk``, ``core_rst_n``,
 and test (``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``).
-``scan_out`` is low in functional mode.
+``scan_out`` is low whenever ``test_mode`` is 0, with no clock or reset needed.
 
 Carrier stream
 --------------

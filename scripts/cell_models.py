@@ -2,6 +2,7 @@
 """Write simulation models of the standard cells that a netlist uses, from their Liberty functions."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -79,20 +80,35 @@ def cell_model(name, body):
         true_state, inverse_state = [part.strip() for part in state.split(",")]
         if attribute(state_body, "clear") or attribute(state_body, "preset"):
             raise ValueError("%s has an asynchronous set or clear" % name)
-        clock = attribute(state_body, "clocked_on")
-        edge = "negedge" if clock.startswith("!") else "posedge"
+        clock = "%s_clock" % true_state
+        next_state = expression(attribute(state_body, "next_state"))
         lines.append("  reg %s;" % true_state)
+        lines.append("  reg %s_last;" % clock)
+        lines.append("  wire %s = %s;" % (clock, expression(attribute(state_body, "clocked_on"))))
+        # the clock's value at time zero, which the block below may not see as a change
+        lines.append("  initial #0 %s_last = %s;" % (clock, clock))
         lines.extend(inverse(inverse_state, true_state, outputs))
-        lines.append("  always @(%s %s)" % (edge, clock.lstrip("!")))
-        lines.append("    %s <= %s;" % (true_state, expression(attribute(state_body, "next_state"))))
+        # an edge from or to X may or may not be a rising edge, so the state becomes X unless it would not change
+        lines.append("  always @(%s) begin" % clock)
+        lines.append("    if (%s_last === 1'b0 && %s === 1'b1)" % (clock, clock))
+        lines.append("      %s <= %s;" % (true_state, next_state))
+        lines.append("    else if (%s_last !== 1'b1 && %s !== 1'b0 && %s !== (%s))" % (clock, clock, true_state, next_state))
+        lines.append("      %s <= 1'bx;" % true_state)
+        lines.append("    %s_last = %s;" % (clock, clock))
+        lines.append("  end")
 
     for state, state_body in groups(body, "latch"):
         true_state, inverse_state = [part.strip() for part in state.split(",")]
         lines.append("  reg %s;" % true_state)
         lines.extend(inverse(inverse_state, true_state, outputs))
+        enable = expression(attribute(state_body, "enable"))
+        data = expression(attribute(state_body, "data_in"))
+        # an unknown enable passes X wherever the data differs from the held value
         lines.append("  always @*")
-        lines.append("    if (%s)" % expression(attribute(state_body, "enable")))
-        lines.append("      %s <= %s;" % (true_state, expression(attribute(state_body, "data_in"))))
+        lines.append("    if ((%s) === 1'b1)" % enable)
+        lines.append("      %s <= %s;" % (true_state, data))
+        lines.append("    else if ((%s) !== 1'b0 && %s !== (%s))" % (enable, true_state, data))
+        lines.append("      %s <= 1'bx;" % true_state)
 
     if "statetable" in body:
         raise ValueError("%s is described by a state table" % name)
@@ -109,7 +125,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--skip", action="append", default=[], help="a master that has a model of its own")
-    parser.add_argument("--physical", action="append", default=[], help="a master without signal pins, such as a tap cell")
+    parser.add_argument("--physical", action="append", default=[],
+                        help="a master or a pattern of masters without signal pins, such as tap and fill cells")
     parser.add_argument("liberty", nargs="+")
     options = parser.parse_args()
 
@@ -117,7 +134,8 @@ def main():
         used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", handle.read(), re.MULTILINE))
     used -= set(options.skip)
 
-    models = {name: "module %s ();\nendmodule" % name for name in used & set(options.physical)}
+    physical = [name for name in used if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.physical)]
+    models = {name: "module %s ();\nendmodule" % name for name in physical}
     for path in options.liberty:
         for name, body in groups(read_text(path), "cell"):
             if name in used and name not in models:

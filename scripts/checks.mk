@@ -1,0 +1,70 @@
+# layout targets that the project's own check holds the database to
+export SLVT_MAX_PCT        = 35
+export SIGNAL_TOP_LAYER    = M7
+export SUPPLY_STRAP_LAYERS = M8 M9
+export SUPPLY_RAIL_LAYERS  = M1 M2
+
+# the routed chains may end in a gate that holds scan_out low outside test mode
+TEST_MODE_PORT ?= test_mode
+export TEST_MODE_PORT
+export SCAN_OUT_GATE_MASTERS = AND2x*
+
+ROUTED_DB := $(PLACE_DIR)/12_final.odb
+CHECK_DIR := $(BUILD)/checks
+
+# the project's own checks, which run after the sign-off command, and the cases that each
+# must fail on. A check from another file joins with a rule of its own, such as own-checks: NAME.
+.PHONY: own-checks own-check-cases check-layout check-layout-cases
+
+own-checks: check-layout scan-shift scan-shift-final
+
+own-check-cases: check-floorplan-cases check-layout-cases scan-shift-cases scan-shift-final-cases
+
+check-layout: $(ROUTED_DB)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; CHECK_STAGE=routed CHECK_DB=$< $(PNR) scripts/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 || status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO|layout check)' $(CHECK_DIR)/layout.log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q '^layout check (routed): all passed' $(CHECK_DIR)/layout.log; then \
+	        grep -E '^Error' $(CHECK_DIR)/layout.log || true; exit 1; \
+	    fi
+
+# each case damages a copy of the routed design, and the check item named after it (a dot for
+# a space) must then give the verdict named. The floorplan cases run here too, and a chain
+# through gates and buffers must pass.
+LAYOUT_CASES = \
+    floorplan_bank_flipped:FAIL:macro.u_bank2.orientation \
+    floorplan_pins_swapped:FAIL:pins.east.order \
+    layout_pin_moved:FAIL:pins.west.side \
+    layout_die_shortened:FAIL:die_aspect \
+    layout_netlist_grown:FAIL:utilization \
+    layout_band_crowded:FAIL:band_density \
+    layout_slvt_swapped:FAIL:slvt_share \
+    layout_signal_on_m8:FAIL:routing_layers \
+    layout_supply_on_m4:FAIL:supply_layers \
+    layout_slice_register_moved:FAIL:slices \
+    layout_chain_relinked:FAIL:scan_chains \
+    layout_scan_out_misgated:FAIL:scan_chains \
+    layout_chain_gated:PASS:scan_chains
+
+check-layout-cases: $(ROUTED_DB) $(SCAN_LISTING)
+	@unlisted="$(filter-out $(foreach entry,$(LAYOUT_CASES),$(firstword $(subst :, ,$(entry)))),\
+	    $(basename $(notdir $(wildcard tests/cases/layout_*.tcl))))"; \
+	    test -z "$$unlisted" || { echo "cases without a verdict: $$unlisted"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/cases
+	@for entry in $(LAYOUT_CASES); do \
+	    IFS=: read -r name expected item <<< "$$entry"; \
+	    CASE_IN=$< CASE_LISTING=$(SCAN_LISTING) CASE_OUT=$(CHECK_DIR)/cases/$$name.odb \
+	        $(PNR) tests/cases/$$name.tcl > $(CHECK_DIR)/cases/$$name.make.log 2>&1 || \
+	        { echo "$$name: the damaged design was not written"; tail -n 5 $(CHECK_DIR)/cases/$$name.make.log; exit 1; }; \
+	    status=0; CHECK_STAGE=routed CHECK_DB=$(CHECK_DIR)/cases/$$name.odb $(PNR) scripts/check_layout.tcl \
+	        > $(CHECK_DIR)/cases/$$name.log 2>&1 || status=$$?; \
+	    rm -f $(CHECK_DIR)/cases/$$name.odb; \
+	    grep -q '^layout check (routed)' $(CHECK_DIR)/cases/$$name.log || \
+	        { echo "$$name: the check stopped without a verdict"; tail -n 5 $(CHECK_DIR)/cases/$$name.log; exit 1; }; \
+	    if [ $$expected = FAIL ] && [ $$status -eq 0 ]; then \
+	        echo "$$name: the check passed a damaged design"; exit 1; \
+	    fi; \
+	    echo "$$name:"; \
+	    grep -E "^$$expected $$item:" $(CHECK_DIR)/cases/$$name.log || \
+	        { echo "$$name: $$item did not give $$expected"; grep '^FAIL' $(CHECK_DIR)/cases/$$name.log; exit 1; }; \
+	done
