@@ -70,12 +70,9 @@ set_max_delay -ignore_clock_latency -from [get_ports scan_in] 941
 set_input_delay 0 -clock core_clk [get_ports scan_in]
 # scan_in holds still in functional mode, so no hold check starts from it
 set_false_path -hold -from [get_ports scan_in]
-# scan_out follows the last flop of its chain, always a core flop, and is read only in shift, so one core period bounds it
-set_max_delay -ignore_clock_latency -to [get_ports scan_out] 941
-# a nominal required time at the clock edge gives the timer an endpoint at each scan_out pin
+# scan_out is its chain's end gated by test_mode, so it is constant here; the delay only
+# keeps every output constrained
 set_output_delay 0 -clock core_clk [get_ports scan_out]
-# nothing samples scan_out in functional mode, so no hold check ends at it
-set_false_path -hold -to [get_ports scan_out]
 
 # core and fabric crossings
 # config_sync and status_sync pass a toggle through sync_cell and hold their words until it is seen, so one core period bounds the skew

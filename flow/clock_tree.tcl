@@ -91,15 +91,19 @@ foreach pin $bank_pins {
   set leaf [[$nearest findITerm CLK] getNet]
   $pin connect $leaf
 
-  # the SRAM pin and its wire slow the leaf's edge past the clock-pin slew limit, so the
-  # leaf driver takes the largest tree buffer
+  # the SRAM pin gets a buffer of its own beside the leaf's driver, so that its wire, up to
+  # 70 um long, slows no register on the leaf past the clock-pin slew limit
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster [[ord::get_db] findMaster [lindex [env_list CTS_BUFFERS] end]]
+      set driver [$iterm getInst]
     }
   }
-  puts [format "bank %s joined to %s beside %s, %.1f um away" \
-    [$inst getName] [$leaf getName] [$nearest getName] $best]
+  lassign [inst_box $driver] x0 y0 x1 y1
+  insert_buffer -load_pins [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] \
+    -buffer_cell [lindex [env_list CTS_BUFFERS] end] -location [list $x0 $y0] \
+    -buffer_name bank_clock_buffer -net_name bank_clock_net
+  puts [format "bank %s joined to %s beside %s, %.1f um away, through a buffer at %.1f %.1f" \
+    [$inst getName] [$leaf getName] [$nearest getName] $best $x0 $y0]
 }
 
 # legalize the tree
