@@ -74,14 +74,15 @@ signoff: gds
 	$(MAKE) -k own-checks
 	@test ! -e $(BUILD)/signoff.failed
 
-# the testbench with its mutants and the flow through placement run side by side
+# the testbench with its mutants and coverage, and the flow through placement, run side by side
 ci:
 	$(MAKE) -j2 ci-bench ci-flow
 
+# coverage joined at RTL freeze
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci-flow: equiv equiv-placed early check-floorplan scan-shift
+ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases scan-shift scan-shift-cases
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE

@@ -415,18 +415,29 @@ each further lane. The third derotator of the interpolator adds about 2,500.
 Trial synthesis at 941 ps gave 48,312 cells at L = 2 and 51,379 at L = 3
 (about 3,070 a lane), so L = 3 comes nearest the planned 50,000 and is the
 design's value (``runs/``). Later builds moved the count by up to 3,000 cells
-as synthesis traded area for timing (54,028 at L = 3 in run synth-03). The interpolator is about 26,600 cells of that,
-the correlator 12,200 at L = 3, the configuration and status copies with the
-register file 4,500, the detector 3,900 and the extractor 2,500.
+as synthesis traded area for timing (54,028 at L = 3 in run synth-03, and
+52,609 for the frozen RTL). Of the synth-03 count, the interpolator is about
+26,600 cells, the correlator 12,200, the configuration and status copies with
+the register file 4,500, the detector 3,900 and the extractor 2,500.
 
 Die
 ~~~
 
-At L = 3 the synthesized standard cells take 7,479 um2 and the four macros
-13,548 um2. At 54% starting utilization the core is 38,972 um2, and with the
-5:1 aspect and a 1.08 um margin the die is 89.586 x 447.930 um (run place-05).
-The floorplan stage computes the figure from the netlist it reads, and the
-outline is fixed at RTL freeze.
+At RTL freeze the synthesized standard cells take 7,333 um2 and the four
+macros 13,548 um2. At 54% starting utilization the core is 38,668 um2, and with
+the 5:1 aspect and a 1.08 um margin the die is 89.262 x 446.310 um, 39,839 um2
+(1,653 sites by 1,653 rows). From freeze on the outline is fixed
+(``DIE_WIDTH`` in ``flow/flow.mk``), and the floorplan stage reports the
+utilization that a netlist gives in it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 04bdfaa, which removed the correlator's epoch
+correction (review item L1). Synthesis of that RTL gives 52,609 cells by the
+sign-off command's count (run signoff-02), 7,720 of them registers. After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and coverage runs in CI with the rest of the testbench.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -494,5 +505,6 @@ Test
 Full scan in eight chains balanced within 5%, stitched by location after the
 first global placement. Flip-flops are swapped to SDFH, whose chains invert.
 The design has no asynchronous reset. A chain that passes from one clock domain
-to the other does so through a lockup latch. The banks are disabled while
-``test_mode`` is 1.
+to the other does so through a lockup latch. Each ``scan_out`` is the AND of
+its chain's last flip-flop and ``test_mode``, so it is low in functional mode.
+The banks are disabled while ``test_mode`` is 1.

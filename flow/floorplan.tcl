@@ -41,8 +41,16 @@ set width [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 
 # a width on the site grid puts the height (5 sites = 1 row) on the row grid
 set width [expr {ceil($width / $site_width) * $site_width}]
+puts [format "the planned utilization gives a die %.3f um wide" $width]
+
+# the outline is fixed at RTL freeze, so a later synthesis can't move it
+if {$::env(DIE_WIDTH) ne ""} {
+  set width $::env(DIE_WIDTH)
+}
 set height [expr {$width * $ratio}]
-puts [format "die %.3f x %.3f um" $width $height]
+set core [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+puts [format "die %.3f x %.3f um, %.2f%% utilization at the start" $width $height \
+  [expr {100.0 * ($cell_area + $macro_area) / $core}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \

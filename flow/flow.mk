@@ -32,6 +32,9 @@ export UTIL_TOLERANCE    = 0.5
 export CORE_ASPECT_RATIO = 5
 export DIE_ASPECT_LIMITS = 4.99 5.01
 export CORE_MARGIN       = 1.08
+
+# the outline that 54% gave at RTL freeze, in sites of 0.054 um
+export DIE_WIDTH         = 89.262
 export PLACE_SITE        = asap7sc7p5t
 
 # macros; the halo is 8 rows, room for the hold buffers that the bank inputs need.
