@@ -19,14 +19,17 @@ synth-03    256bc8f   synthesis, L = 3    -22 (1)   n/a         n/a       n/a   
 place-05    256bc8f   global placement    +2.0      0           +26.5     n/a (2)     n/a    22,051       54,028
 route-01    357d4a1   routed, GDS         +26.4     0           +8.2 (3)  none (4)    383    22,662       54,028
 signoff-01  357d4a1   whole sign-off      +34.9     0           +8.1      n/a         414    40,128 (5)   54,024
+route-02    62f42fd   routed, hold ECO    +26.1     0           +10.7 (3) none (4)    0      22,598       52,613
+signoff-02  62f42fd   whole sign-off      +21.0     0           +10.0     n/a         26     39,839 (5)   52,609
 ==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
 clocks. (2) means not globally routed yet; area includes the four macros
 (13,548 um2). (3) is the worst of SS and FF. (4) means no track was left
-without room. (5) is the die area. The DRC figure of route-01 is the router's
-count, all on the supply grid; that of signoff-01 is the sign-off deck's judged
-markers.
+without room. (5) is the die area. The DRC figures of the route runs are the
+router's counts (route-01's all on the supply grid); those of the sign-off runs
+are the deck's judged markers in its sample of windows (signoff-02's all at the
+SRAM pins).
 
 Records
 -------
@@ -38,6 +41,9 @@ Records
 * ``route-01.rst``: clock trees, routing and the GDS.
 * ``signoff-01.rst``: the first whole sign-off run, its misses and their
   causes (``signoff-01-report.txt``).
+* ``route-02.rst``: the grid's via stacks, the gated scan outputs and the
+  hold ECO on the routed wires.
+* ``signoff-02.rst``: the second whole sign-off run (``signoff-02-report.txt``).
 
 The layout picture of place-05 is ``layout.png`` and its worst path is in
 ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
