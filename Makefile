@@ -67,10 +67,13 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole layout from the sources, then the whole sign-off run and the project's own checks
+# the whole layout from the sources, then the whole sign-off run and the project's own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) || echo $$? > $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks
 	@test ! -e $(BUILD)/signoff.failed
 
