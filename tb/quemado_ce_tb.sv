@@ -902,6 +902,7 @@ module quemado_ce_tb;
     int kind;
     int setting;
     int gap;
+    int last;
   } symbol_t;
 
   symbol_t symbol_queue[$];
@@ -947,7 +948,7 @@ module quemado_ce_tb;
       end
     end
 
-    for (int k = 0; k < CARRIERS; k++) begin
+    for (int k = 0; k <= symbol_now.last; k++) begin
       if (k % 12 == 3 * symbol_now.phase) begin
         case (kind)
           KIND_CRAFTED: begin
@@ -1030,6 +1031,8 @@ module quemado_ce_tb;
         symbol_end_time[symbol_now.ch] = n + 1;
         if (eq_enabled && !eq_continuous && eq_channels[symbol_now.ch])
           sweep_queue.push_back(symbol_now.ch);
+      end else if (k == symbol_now.last) begin
+        symbol_active = 0;
       end
     end
   endfunction
@@ -1329,6 +1332,22 @@ module quemado_ce_tb;
 
   transfer_t bus_list[$];
 
+  // ahb_hrdata changes only behind the address phase of a read, or in the bus reset
+  logic [31:0] hrdata_last = '0;
+  logic ready_last = 1'b1;
+
+  initial begin
+    forever begin
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD / 4.0);
+      if (ahb_hresetn === 1'b1 && ahb_hrdata !== hrdata_last
+          && !(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ready_last === 1'b1 && ahb_hwrite === 1'b0))
+        fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h without a read", hrdata_last, ahb_hrdata));
+      hrdata_last = ahb_hrdata;
+      ready_last = ahb_hready;
+    end
+  end
+
   task automatic bus_run();
     int next_transfer;
     int address_index;
@@ -1484,13 +1503,15 @@ module quemado_ce_tb;
       wait_cycles(8);
   endtask
 
-  task automatic stream(int ch, int phase, int kind, int setting = 0, int gap = 0);
+  // a symbol that the engine cuts after carrier last ends without its mask bit and pass
+  task automatic stream(int ch, int phase, int kind, int setting = 0, int gap = 0, int last = LAST_CARRIER);
     symbol_t s;
     s.ch = ch;
     s.phase = phase;
     s.kind = kind;
     s.setting = setting;
     s.gap = gap;
+    s.last = last;
     symbol_queue.push_back(s);
   endtask
 
@@ -1590,14 +1611,15 @@ module quemado_ce_tb;
     note($sformatf("%0d lanes, %0d cycles a pass", lanes, pass_cycles));
   endtask
 
-  // core reset pulse with the pin moved off the clock edges
+  // core reset pulse with the pin moved off the clock edges; hold 0 keeps it low across one edge
   task automatic pulse_core_reset(int hold);
     @(posedge core_clk);
     #0.29;
     core_rst_n = 1'b0;
     reset_fall = cycle;
     reset_rise = -1;
-    wait_cycles(hold);
+    if (hold > 0)
+      wait_cycles(hold);
     @(posedge core_clk);
     #0.41;
     core_rst_n = 1'b1;
@@ -1957,7 +1979,7 @@ module quemado_ce_tb;
                      offsets_expected - offsets_before, model.get_epoch(0)));
 
     // the result in epoch 2 is on target, so no repeated offset
-    wait_passes(0, 4);
+    cut_around_result(0, 2);
     offsets_before = offsets_expected;
     stream(0, 0, KIND_STATIC);
     wait_stream_idle();
@@ -1991,9 +2013,36 @@ module quemado_ce_tb;
                    model.get_center(0), model.get_center(1), model.get_epoch(0), pilots_near_limit));
   endtask
 
+  // a result stored as carrier 0 of its channel arrives must be applied with its own offset decision.
+  // Symbols cut after carrier 0 come at every edge around the end of the first valid pass of channel
+  // ch in epoch e, so that one of them meets the result as it is stored.
+  task automatic cut_around_result(int ch, int e);
+    longint first_cut;
+    longint last_cut;
+    longint deadline;
+    deadline = cycle + 3 * longint'(pass_cycles);
+    while (!(pass_running && pass_ch == ch && model.start_full[ch] && model.start_epoch[ch] == 2'(e))
+           && cycle < deadline)
+      wait_cycles(1000);
+    if (cycle >= deadline) begin
+      fail($sformatf("bench: no valid pass of channel %0d in epoch %0d", ch, e));
+      return;
+    end
+    first_cut = pass_end_lo - 16;
+    last_cut = pass_end_bound(cycle) + 16;
+    if (first_cut > cycle)
+      wait_cycles(first_cut - cycle);
+    for (longint t = first_cut; t <= last_cut; t++)
+      stream(ch, 1, KIND_STATIC, 0, 0, 0);
+    wait_stream_idle();
+    wait_cycles(PILOT_SEEN + STATUS_LAG);
+    if (model.result_ready[ch])
+      fail($sformatf("bench: the result of channel %0d was not applied by the cut symbols", ch));
+  endtask
+
   // two channels 10 dB apart from reset, each judged against its own previous peak
   task automatic test_startup();
-    watchdog_cycles = 6 * longint'(pass_cycles) + 300000;
+    watchdog_cycles = 7 * longint'(pass_cycles) + 300000;
     set_register(ADDR_DETECT, detect_word(26, 20, 0, 6));
 
     // +200 us behind the main path, and two pre-echoes on either side of the threshold
@@ -2061,6 +2110,18 @@ module quemado_ce_tb;
     end
     if (model.get_epoch(2) != 1)
       fail($sformatf("bench: channel 2 is in epoch %0d", model.get_epoch(2)));
+
+    // channel 2 refilled in its new epoch gives a result on target after one that was off target
+    eq_enabled = 0;
+    wait_orders_done();
+    stream(2, 2, KIND_STATIC);
+    stream(2, 3, KIND_STATIC);
+    wait_stream_idle();
+    cut_around_result(2, 1);
+    check_status(2);
+    order_range(2, 0, 40);
+    order_range(2, 3000, 3040);
+    wait_orders_done();
   endtask
 
   task automatic test_edges();
@@ -2103,6 +2164,8 @@ module quemado_ce_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     int position;
+    bit [38:0] held[4];
+    ce_model stored;
     int values[18];
     longint rise_edge;
     watchdog_cycles = 250000;
@@ -2178,7 +2241,75 @@ module quemado_ce_tb;
       wait_running();
       wait_orders_done();
     end
+
+    // resets of one cycle at every place in the pilot pattern
+    for (int j = 0; j < 12; j++) begin
+      stream(2, j % 4, KIND_VARYING, 0, 0, 1500);
+      while (!symbol_active || carrier_next < 700 + j)
+        wait_cycles(1);
+      pulse_core_reset(0);
+      wait_cycles(reset_delay + 1);
+      wait_running();
+    end
+
+    // and around the end of a symbol, which must leave no phase written and no pass queued
+    for (int j = 0; j < 5; j++) begin
+      stream(2, j % 4, KIND_VARYING);
+      while (!symbol_active || carrier_next < 5612 + j)
+        wait_cycles(1);
+      pulse_core_reset(0);
+      wait_cycles(reset_delay + 1);
+      wait_running();
+      wait_cycles(STATUS_LAG);
+      check_status(2);
+    end
     drop_on_reset = 0;
+    stream(2, 0, KIND_VARYING, 0, 0, 1500);
+    stream(2, 1, KIND_VARYING, 0, 0, 1500);
+    wait_stream_idle();
+    order_range(2, 0, 200);
+    wait_orders_done();
+
+    // banks are disabled in test mode, so a read returns the word that its bank delivered last. A jump
+    // at q = 200 reads pilots 198 to 203, and 200 to 203 are the last of banks 0 to 3.
+    for (int p = 0; p < 4; p++)
+      stream(0, p, KIND_STATIC, 0, 0, 1499);
+    wait_stream_idle();
+    wait_cycles(64);
+    order(0, 600);
+    wait_orders_done();
+    for (int b = 0; b < 4; b++)
+      held[b] = model.pilot_word(0, 200 + b);
+    stored = new model;
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int m = 0; m < PILOTS; m++) begin
+        model.word_epoch[ch][m] = held[m % 4][38:37];
+        model.word_valid[ch][m] = held[m % 4][36];
+        model.word_re[ch][m] = int'($signed(held[m % 4][35:18]));
+        model.word_im[ch][m] = int'($signed(held[m % 4][17:0]));
+      end
+    end
+    @(posedge core_clk);
+    #0.3;
+    test_mode = 1'b1;
+    order_range(0, 900, 960);
+    order_range(1, 300, 330);
+    order(0, 1203);
+    wait_orders_done();
+    @(posedge core_clk);
+    #0.3;
+    test_mode = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int m = 0; m < PILOTS; m++) begin
+        model.word_epoch[ch][m] = stored.word_epoch[ch][m];
+        model.word_valid[ch][m] = stored.word_valid[ch][m];
+        model.word_re[ch][m] = stored.word_re[ch][m];
+        model.word_im[ch][m] = stored.word_im[ch][m];
+      end
+    end
+    order_range(0, 1204, 1230);
+    order_range(0, 300, 330);
+    wait_orders_done();
 
     // the synchronizer is bypassed in test mode, so the pin acts by the next edge
     @(posedge core_clk);
