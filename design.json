@@ -63,7 +63,8 @@
       "+test=registers",
       "+test=rounding",
       "+test=ordering",
-      "+test=mix +seed=7"
+      "+test=mix +seed=7",
+      "+test=overwrite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -181,3 +181,13 @@ Later findings
      - the model stops any run in which a valid pass reads a word of an
        older epoch; no run of the testbench produces such a pass, so the check
        guards the premise but does not exercise it
+   * - L2
+     - A pass that stores a result while the channel's previous result is
+       still waiting did not restart the detector's two-cycle wait, so a
+       carrier 0 at the store edge or the next one applied the new center with
+       the previous result's offset decision.
+     - medium
+     - A store clears the channel's wait, so a carrier 0 within two cycles
+       after any store applies nothing and the new result waits for the next
+       carrier 0. The specification states the rule.
+     - test=overwrite, which fails on the RTL before the fix

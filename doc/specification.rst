@@ -216,6 +216,12 @@ time, if abs(e - TARGET) > TOLERANCE (bins), the detector computes
 that is 2(e - TARGET)/3 rounded half up, sends offset_value = 16 x s for the
 channel on the offset port, and sets pending. s lies in [-255, 255].
 
+A result is always applied whole, its center with its own offset decision. A
+result stored while an earlier one of the channel is still waiting replaces
+it, and the earlier one is never applied. A carrier 0 accepted within two
+cycles after a result is stored applies no result, and the stored result waits
+for the channel's next carrier 0.
+
 Offset switch. The FFT engine applies an offset from the third symbol of that
 channel whose carrier 0 it delivers after the offset strobe. When the extractor
 accepts that carrier 0, the channel switches:
@@ -438,6 +444,9 @@ correction (review item L1). Synthesis of that RTL gives 52,609 cells by the
 sign-off command's count (run signoff-02), 7,720 of them registers. After
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, and coverage runs in CI with the rest of the testbench.
+
+One change followed freeze, for review item L2: a result stored over a waiting
+one restarts the detector's two-cycle wait (test=overwrite failed before it).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -287,17 +287,22 @@ module echo_detector #(
   assign switch_due = switch_due_q;
   assign start_channel = event_start_channel;
   assign start_switch = event_start_valid && switch_due_q[start_channel];
-  // a result waits two cycles after it is stored, until its offset decision is registered
+  // a result waits two cycles after it is stored, until its offset decision is registered;
+  // a store over an unapplied result starts the wait again, so the center and the decision
+  // that a carrier 0 applies always come from one result
   logic [3:0] result_seen_q;
   logic [3:0] result_ready_q;
+  logic [3:0] result_store;
+
+  assign result_store = pass_end && pass_valid && pass_result ? 4'b0001 << pass_channel_q : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_seen_q <= '0;
       result_ready_q <= '0;
     end else begin
-      result_seen_q <= result_valid_q;
-      result_ready_q <= result_valid_q & result_seen_q;
+      result_seen_q <= result_valid_q & ~result_store;
+      result_ready_q <= result_valid_q & result_seen_q & ~result_store;
     end
   end
 

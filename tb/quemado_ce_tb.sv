@@ -258,6 +258,8 @@ module quemado_ce_tb;
   int count_ch = 0;
   int count_value = 0;
   longint count_time = 0;
+  longint end_force = -1;
+  longint hold_from = -1;
 
   function automatic void tracker_clear();
     pass_running = 0;
@@ -295,6 +297,8 @@ module quemado_ce_tb;
       bound = idle_force;
     if (count_force && count_time < bound)
       bound = count_time;
+    if (end_force >= 0 && end_force < bound)
+      bound = end_force;
     return bound;
   endfunction
 
@@ -464,7 +468,7 @@ module quemado_ce_tb;
   endfunction
 
   function automatic void apply_until(longint visible);
-    while (events.size() > 0 && events[0].t_hi <= visible)
+    while (events.size() > 0 && events[0].t_hi <= visible && (hold_from < 0 || events[0].t < hold_from))
       apply_main(events.pop_front());
   endfunction
 
@@ -2695,6 +2699,175 @@ module quemado_ce_tb;
     wait_cycles(100);
   endtask
 
+
+  // a result stored over an older one that is still waiting. Every pass of channel 2 below starts from
+  // an idle correlator at the acceptance of a carrier 5616 and sees no stall, so its store comes a fixed
+  // number of edges later. STORE_LEAD is that distance as measured on the RTL (+store_lead= overrides
+  // it), and a run whose probes no longer straddle the store fails.
+  localparam int STORE_LEAD = 161099;
+  localparam int PROBE_OFFSETS[3] = '{-1, 0, 1};
+  localparam int PROBE_OLDER = 0;
+  localparam int PROBE_NONE = 1;
+  localparam int PROBE_NEWER = 2;
+
+  task automatic test_overwrite();
+    int ch;
+    int lead;
+    int threshold[4];
+    int older_center;
+    int older_earliest;
+    int newer_center;
+    int newer_earliest;
+    int before_center;
+    int outcome;
+    int offset_samples;
+    bit [13:0] newer_offset;
+    longint queued;
+    longint probe;
+    logic [31:0] status;
+    int seen_center;
+    event_t e;
+    string seen;
+
+    ch = 2;
+    lead = STORE_LEAD;
+    void'($value$plusargs("store_lead=%d", lead));
+    watchdog_cycles = 8 * longint'(pass_cycles) + 100000;
+    threshold = '{100, 4, 25, 40};
+
+    // each threshold in turn marks one more echo, so that consecutive results differ in their earliest echo
+    clear_paths(ch);
+    add_path(ch, 10.0, 0.0, 0.1);
+    add_path(ch, 3.0, -15.0, 0.7);
+    add_path(ch, 7.0, -9.0, 0.25);
+    add_path(ch, 41.0, -6.0, 0.4);
+    finish_profile(ch, 0.0);
+
+    // words at the fixed point of the extractor, so that later symbols of the same phase change nothing
+    set_register(ADDR_CTRL, 32'd0);
+    set_register(ADDR_DETECT, detect_word(threshold[0], 32, 0, 0));
+    wait_cycles(crossing_cycles);
+    fill(ch, KIND_STATIC);
+    wait_stream_idle();
+    wait_idle();
+
+    // first result, then a symbol that starts before its store and queues the next pass after it
+    stream(ch, 3, KIND_STATIC);
+    wait_stream_idle();
+    queued = symbol_end_time[ch];
+    set_register(ADDR_DETECT, detect_word(threshold[1], 32, 0, 0));
+    wait_cycles(queued + pass_cycles - 2000 - 1 - cycle);
+    stream(ch, 3, KIND_STATIC);
+    wait_cycles(4000);
+    if (!model.result_ready[ch]) begin
+      fail("bench: the first pass of channel 2 left no result");
+      return;
+    end
+    set_register(ADDR_DETECT, detect_word(threshold[1], 32, model.result_earliest[ch], 0));
+    wait_stream_idle();
+    queued = symbol_end_time[ch];
+
+    foreach (PROBE_OFFSETS[i]) begin
+      // the older result is on target, the newer one is not
+      wait_cycles(2000);
+      older_center = model.result_center[ch];
+      older_earliest = model.result_earliest[ch];
+      if (!model.pass_marked[ch] || !pass_running || pass_ch != ch) begin
+        fail("bench: no pass of channel 2 with a result is running");
+        return;
+      end
+      newer_earliest = model.pass_earliest[ch];
+      newer_center = model.pass_earliest[ch] + model.pass_latest[ch];
+      before_center = model.get_center(ch);
+      if (newer_earliest == older_earliest || newer_center == older_center || before_center == older_center
+          || before_center == newer_center) begin
+        fail($sformatf("bench: results (%0d, %0d) and (%0d, %0d) after center %0d cannot be told apart",
+                       older_earliest, older_center, newer_earliest, newer_center, before_center));
+        return;
+      end
+      offset_samples = 16 * int'(floor_div(4 * (newer_earliest - older_earliest) + 3, 6));
+      newer_offset = 14'(offset_samples);
+
+      // the model takes the probe only once its outcome is known
+      probe = queued + lead + PROBE_OFFSETS[i];
+      hold_from = probe;
+      wait_cycles(probe - 1 - cycle);
+      if (i == $size(PROBE_OFFSETS) - 1)
+        stream(ch, 3, KIND_STATIC, 0, 0, 0);
+      else
+        stream(ch, 3, KIND_STATIC);
+      wait_cycles(STROBE_LATEST + 2);
+      read_status(ch, status);
+      wait_cycles(STATUS_LAG);
+      read_status(ch, status);
+      seen_center = int'($signed(status[9:0]));
+
+      if (seen_center == older_center && strobes.size() == 0)
+        outcome = PROBE_OLDER;
+      else if (seen_center == before_center && strobes.size() == 0)
+        outcome = PROBE_NONE;
+      else if (seen_center == newer_center && strobes.size() == 1 && strobes[0].value == newer_offset)
+        outcome = PROBE_NEWER;
+      else begin
+        seen = (strobes.size() == 0) ? "no offset" : $sformatf("offset %0d", $signed(strobes[0].value));
+        fail($sformatf("carrier 0 at store %0d: center %0d with %s; whole results are (%0d, no offset) and (%0d, offset %0d), or center %0d unchanged",
+                       PROBE_OFFSETS[i], seen_center, seen, older_center, newer_center, offset_samples, before_center));
+        return;
+      end
+      if (outcome == PROBE_OLDER)
+        seen = "the older result";
+      else if (outcome == PROBE_NONE)
+        seen = "no result";
+      else
+        seen = "the newer result";
+      note($sformatf("carrier 0 at store %0d: center %0d, %s applied", PROBE_OFFSETS[i], seen_center, seen));
+      if (outcome != ((PROBE_OFFSETS[i] < 0) ? PROBE_OLDER : PROBE_NONE))
+        fail($sformatf("bench: carrier 0 at store %0d missed the store window, so the store lead of %0d is off",
+                       PROBE_OFFSETS[i], lead));
+
+      // the model follows the outcome: the pass ends before the probe unless the older result was applied
+      if (outcome != PROBE_OLDER) begin
+        end_force = probe - 1;
+        tracker_time = probe - 2;
+        tracker_advance(probe - 1);
+        end_force = -1;
+      end
+      e = events.pop_front();
+      if (e.kind != EVENT_CARRIER || e.t != probe || e.k != 0)
+        fail("bench: the held event is not the probe");
+      if (outcome == PROBE_NONE)
+        model.result_ready[ch] = 0;
+      apply_main(e);
+      if (outcome == PROBE_NONE)
+        model.result_ready[ch] = 1;
+      hold_from = -1;
+      read_status(ch, status);
+      if ((status & 32'h001F_F3FF) !== (model.status_word(ch) & 32'h001F_F3FF))
+        fail($sformatf("CH%0d_STATUS is 0x%08h, expected 0x%08h", ch, status, model.status_word(ch)));
+      if (outcome == PROBE_NEWER || i == $size(PROBE_OFFSETS) - 1)
+        break;
+
+      // next pass with the next threshold, judged against the result now waiting
+      while (pass_running)
+        wait_cycles(8);
+      set_register(ADDR_DETECT, detect_word(threshold[i + 2], 32, model.result_earliest[ch], 0));
+      wait_stream_idle();
+      queued = symbol_end_time[ch];
+    end
+
+    if (outcome == PROBE_NEWER)
+      return;
+
+    // the last result waits for the next carrier 0 and is applied whole
+    wait_cycles(PILOT_SEEN + STATUS_LAG);
+    stream(ch, 3, KIND_STATIC, 0, 0, 0);
+    wait_stream_idle();
+    wait_cycles(PILOT_SEEN + STATUS_LAG);
+    check_status(ch);
+    if (offsets_matched == 0)
+      fail("bench: the last result of channel 2 sent no offset");
+  endtask
+
   // run
 
   initial begin
@@ -2726,6 +2899,7 @@ module quemado_ce_tb;
       "rounding": test_rounding();
       "ordering": test_ordering();
       "mix": test_mix();
+      "overwrite": test_overwrite();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
