@@ -53,7 +53,7 @@ include scripts/scan.mk
 include scripts/xprop.mk
 include scripts/checks.mk
 
-.PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow clean FORCE
+.PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -96,6 +96,14 @@ $(BUILD)/equiv/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 
 $(BUILD)/equiv/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(RTL_COPY) $(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_SCRIPT) tools/tools.mk,$(PARAMETERS) $(EQUIV_VERSION))
+
+# the routed layout, for runs/layout.png
+routed-picture: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+	test -s $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/equiv

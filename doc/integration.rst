@@ -9,11 +9,15 @@ their protocols are specified in ``interface.rst``.
 Placement at the top
 --------------------
 
-The macro is five times as tall as it is wide. Its east and west pins lie in
+The macro is 89.262 um wide and 446.310 um tall, five times as tall as it is
+wide, and the outline is fixed since RTL freeze. Its east and west pins lie in
 the central band, grouped by interface and in bit order, on M4 and M6, so that
 the neighbors' pins can face them without a crossing. The pin order of both
-edges is a hand-off view (``build/views/pin_order.csv``, made by ``make
-views``). The south pins lie between the south banks on M5 and M7.
+edges is a hand-off view (``build/place/pin_order.csv``, made by ``make
+pin-order``). The south pins lie between the south banks on M5 and M7.
+
+``make gds`` writes the views of the routed block into ``build/final/``: the
+GDS, the DEF and the netlist (``quemado_ce.gds``, ``.def`` and ``.v``).
 
 Signals are routed inside the macro on M1 to M7 only, so the top may route
 over it on M8 and M9 only where its own supply straps leave room. The block's
@@ -49,5 +53,6 @@ Test
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry
 the same tester clock. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. The chains use SDFH flip-flops, whose scan path inverts, so a chain of odd
-length delivers its pattern inverted at ``scan_out``.
+``scan_out[i]``. The chains use SDFH flip-flops, whose scan path inverts, so a
+chain of odd length delivers its pattern inverted at ``scan_out``. Each
+``scan_out`` is gated by ``test_mode`` and stays low in functional mode.
