@@ -445,8 +445,10 @@ sign-off command's count (run signoff-02), 7,720 of them registers. After
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, and coverage runs in CI with the rest of the testbench.
 
-One change followed freeze, for review item L2: a result stored over a waiting
-one restarts the detector's two-cycle wait (test=overwrite failed before it).
+One change followed freeze, at commit b0c3073, for review item L2: a result
+stored over a waiting one restarts the detector's two-cycle wait
+(test=overwrite failed before it). It moved synthesis to 51,875 cells (run
+signoff-04) and left the outline as it was.
 
 Port budgets
 ~~~~~~~~~~~~

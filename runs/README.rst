@@ -21,6 +21,9 @@ route-01    357d4a1   routed, GDS         +26.4     0           +8.2 (3)  none (
 signoff-01  357d4a1   whole sign-off      +34.9     0           +8.1      n/a         414    40,128 (5)   54,024
 route-02    62f42fd   routed, hold ECO    +26.1     0           +10.7 (3) none (4)    0      22,598       52,613
 signoff-02  62f42fd   whole sign-off      +21.0     0           +10.0     n/a         26     39,839 (5)   52,609
+signoff-03  21b4a9c   whole sign-off      +29.8     0           +10.0     n/a         26     39,839 (5)   52,609
+route-03    b0c3073   routed, hold ECO    +20.0     0           +10.4 (3) none (4)    0      22,484       51,879
+signoff-04  b0c3073   whole sign-off      +34.8     0           +10.1     n/a         30     39,839 (5)   51,875
 ==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -44,6 +47,11 @@ Records
 * ``route-02.rst``: the grid's via stacks, the gated scan outputs and the
   hold ECO on the routed wires.
 * ``signoff-02.rst``: the second whole sign-off run (``signoff-02-report.txt``).
+* ``signoff-03.rst``: the third whole run, on the RTL before the fix of review
+  item L2 (``signoff-03-report.txt``).
+* ``route-03.rst``: the layout of the frozen RTL.
+* ``signoff-04.rst``: the whole run of record, with the project's own checks
+  (``signoff-04-report.txt``, ``own-check-cases.txt``, ``signoff.csv``).
 
 The layout picture of place-05 is ``layout.png`` and its worst path is in
 ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
