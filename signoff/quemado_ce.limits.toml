@@ -83,3 +83,8 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 4.99
 max = 5.01
+
+[[goal]]
+figure = "die_area_um2"
+min = 39800
+max = 39880
