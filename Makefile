@@ -100,9 +100,9 @@ $(BUILD)/equiv/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 # the routed layout, for runs/layout.png
 routed-picture: $(FINAL_DIR)/layout.png
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
-	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ > $(LOG_DIR)/routed_picture.log 2>&1 || \
+	    { tail -n 30 $(LOG_DIR)/routed_picture.log; exit 1; }
 	test -s $@
 
 clean:
