@@ -52,6 +52,7 @@ include tools/tools.mk
 include scripts/scan.mk
 include scripts/xprop.mk
 include scripts/checks.mk
+include scripts/faults.mk
 
 .PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 

@@ -5,6 +5,9 @@ export NUM_CORES    ?= 4
 
 PNR ?= $(error PNR must name the command that runs a Tcl script in the place-and-route tool (tools/))
 
+# results are the same at any thread count, so a stamp leaves it out and a change of THREADS redoes nothing
+PNR_STAMP = $(filter-out -threads $(THREADS),$(PNR))
+
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF          = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
@@ -183,49 +186,49 @@ floorplan: $(PLACE_DIR)/5_grid.odb
 # each stage runs again when the digest of its inputs and of these settings changes (its
 # .sha256 stamp), and never for a new date alone
 $(PLACE_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl flow/common.tcl flow/flow.mk $(SYNTH_NETLIST) $(SDC_FILE),$(PNR))
+	$(call stamp,flow/floorplan.tcl flow/common.tcl flow/flow.mk $(SYNTH_NETLIST) $(SDC_FILE),$(PNR_STAMP))
 
 $(PLACE_DIR)/1_floorplan.odb: $(PLACE_DIR)/1_floorplan.sha256
 	$(call run_stage,flow/floorplan.tcl)
 
 $(PLACE_DIR)/2_macros.sha256: $(PLACE_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$(PLACE_DIR)/1_floorplan.odb flow/macros.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/1_floorplan.odb flow/macros.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/2_macros.odb: $(PLACE_DIR)/2_macros.sha256
 	$(call run_stage,flow/macros.tcl)
 
 $(PLACE_DIR)/3_pins.sha256: $(PLACE_DIR)/2_macros.odb FORCE
-	$(call stamp,$(PLACE_DIR)/2_macros.odb flow/pins.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/2_macros.odb flow/pins.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/3_pins.odb: $(PLACE_DIR)/3_pins.sha256
 	$(call run_stage,flow/pins.tcl)
 
 $(PLACE_DIR)/4_taps.sha256: $(PLACE_DIR)/3_pins.odb FORCE
-	$(call stamp,$(PLACE_DIR)/3_pins.odb flow/taps.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/3_pins.odb flow/taps.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/4_taps.odb: $(PLACE_DIR)/4_taps.sha256
 	$(call run_stage,flow/taps.tcl)
 
 $(PLACE_DIR)/5_grid.sha256: $(PLACE_DIR)/4_taps.odb FORCE
-	$(call stamp,$(PLACE_DIR)/4_taps.odb flow/grid.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/4_taps.odb flow/grid.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/5_grid.odb: $(PLACE_DIR)/5_grid.sha256
 	$(call run_stage,flow/grid.tcl)
 
 $(PLACE_DIR)/6_scan.sha256: $(PLACE_DIR)/5_grid.odb FORCE
-	$(call stamp,$(PLACE_DIR)/5_grid.odb flow/scan_swap.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/5_grid.odb flow/scan_swap.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/6_scan.odb: $(PLACE_DIR)/6_scan.sha256
 	$(call run_stage,flow/scan_swap.tcl)
 
 $(PLACE_DIR)/7_slices.sha256: $(PLACE_DIR)/6_scan.odb FORCE
-	$(call stamp,$(PLACE_DIR)/6_scan.odb flow/slices.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/6_scan.odb flow/slices.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/7_slices.odb: $(PLACE_DIR)/7_slices.sha256
 	$(call run_stage,flow/slices.tcl)
 
 $(PLACE_DIR)/8_global_place.sha256: $(PLACE_DIR)/7_slices.odb FORCE
-	$(call stamp,$(PLACE_DIR)/7_slices.odb flow/global_place.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/7_slices.odb flow/global_place.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/8_global_place.odb: $(PLACE_DIR)/8_global_place.sha256
 	$(call run_stage,flow/global_place.tcl)
@@ -233,7 +236,7 @@ $(PLACE_DIR)/8_global_place.odb: $(PLACE_DIR)/8_global_place.sha256
 $(PLACE_DIR)/8_global_place.def $(PLACE_DIR)/8_global_place.v: $(PLACE_DIR)/8_global_place.odb
 
 $(PLACE_DIR)/9_scan_stitch.sha256: $(PLACE_DIR)/8_global_place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/8_global_place.odb flow/scan_stitch.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/8_global_place.odb flow/scan_stitch.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/9_scan_stitch.odb: $(PLACE_DIR)/9_scan_stitch.sha256
 	$(call run_stage,flow/scan_stitch.tcl)
@@ -289,13 +292,13 @@ final: $(PLACE_DIR)/12_final.odb
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 $(PLACE_DIR)/10_cts.sha256: $(PLACE_DIR)/9_scan_stitch.odb FORCE
-	$(call stamp,$(PLACE_DIR)/9_scan_stitch.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/clock_tree.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/9_scan_stitch.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/clock_tree.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/10_cts.odb: $(PLACE_DIR)/10_cts.sha256
 	$(call run_stage,flow/clock_tree.tcl)
 
 $(PLACE_DIR)/11_route.sha256: $(PLACE_DIR)/10_cts.odb FORCE
-	$(call stamp,$(PLACE_DIR)/10_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/10_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/11_route.odb: $(PLACE_DIR)/11_route.sha256
 	$(call run_stage,flow/route.tcl)
@@ -303,13 +306,13 @@ $(PLACE_DIR)/11_route.odb: $(PLACE_DIR)/11_route.sha256
 $(PLACE_DIR)/11_route.def $(PLACE_DIR)/11_route.spef: $(PLACE_DIR)/11_route.odb
 
 $(PLACE_DIR)/11_eco.sha256: $(PLACE_DIR)/11_route.odb FORCE
-	$(call stamp,$(PLACE_DIR)/11_route.odb $(PLACE_DIR)/11_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/11_route.odb $(PLACE_DIR)/11_route.spef $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/11_eco.odb: $(PLACE_DIR)/11_eco.sha256
 	$(call run_stage,flow/eco.tcl)
 
 $(PLACE_DIR)/12_final.sha256: $(PLACE_DIR)/11_eco.odb FORCE
-	$(call stamp,$(PLACE_DIR)/11_eco.odb flow/final.tcl flow/common.tcl flow/flow.mk,$(PNR))
+	$(call stamp,$(PLACE_DIR)/11_eco.odb flow/final.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/12_final.odb: $(PLACE_DIR)/12_final.sha256
 	@mkdir -p $(FINAL_DIR)

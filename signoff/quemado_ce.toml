@@ -70,3 +70,46 @@ reason = "the slave treats SEQ and NONSEQ transfers alike, so the bit that tells
 [[retimed]]
 registers = ["u_interp.*"]
 reason = "synthesis renames and recodes the interpolator's product and window registers, so they have no partner by name; the equivalence proof of the synthesized netlist against the sources covers them"
+
+# faults of this design; each damages the copy's routed database and final netlist, and its own check must catch it
+[[fault]]
+name = "slice_register_moved"
+build = "make plant-fault FAULT_CASE=layout_slice_register_moved THREADS=1"
+command = "make check-layout-built THREADS=1"
+says = "FAIL slices:"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]
+
+[[fault]]
+name = "east_pins_swapped"
+build = "make plant-fault FAULT_CASE=floorplan_pins_swapped THREADS=1"
+command = "make check-layout-built THREADS=1"
+says = "FAIL pins east order:"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]
+
+[[fault]]
+name = "scan_chain_relinked"
+build = "make plant-fault FAULT_CASE=layout_chain_relinked THREADS=1"
+command = "make check-layout-built THREADS=1"
+says = "FAIL scan_chains:"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]
+
+[[fault]]
+name = "scan_chain_relinked_shift"
+build = "make plant-fault FAULT_CASE=layout_chain_relinked THREADS=1"
+command = "make scan-shift-final-built THREADS=1"
+says = "scan chains do not shift"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]
+
+[[fault]]
+name = "bank_flipped"
+build = "make plant-fault FAULT_CASE=floorplan_bank_flipped THREADS=1"
+command = "make check-layout-built THREADS=1"
+says = "FAIL macro u_bank2 orientation:"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]
+
+[[fault]]
+name = "slvt_swapped"
+build = "make plant-fault FAULT_CASE=layout_slvt_swapped THREADS=1"
+command = "make check-layout-built THREADS=1"
+says = "FAIL slvt_share:"
+needs = ["build/place/12_final.odb", "build/final/quemado_ce.v"]

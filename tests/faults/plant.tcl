@@ -1,0 +1,3 @@
+source $::env(FAULT_CASE)
+
+write_verilog $::env(FAULT_NETLIST)
