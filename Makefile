@@ -49,6 +49,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 include scripts/scan.mk
 include scripts/xprop.mk
 include scripts/checks.mk
@@ -72,7 +73,7 @@ early: $(EARLY_INPUT)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks

@@ -71,6 +71,40 @@ reason = "the slave treats SEQ and NONSEQ transfers alike, so the bit that tells
 registers = ["u_interp.*"]
 reason = "synthesis renames and recodes the interpolator's product and window registers, so they have no partner by name; the equivalence proof of the synthesized netlist against the sources covers them"
 
+
+# hand-off views, committed under views/ and built again by make views
+[[rebuilt]]
+committed = "views/quemado_ce.lef"
+built = "$build/views/quemado_ce.lef"
+
+[[rebuilt]]
+committed = "views/quemado_ce_pins.csv"
+built = "$build/views/quemado_ce_pins.csv"
+
+[[rebuilt]]
+committed = "views/quemado_ce_ss.lib"
+built = "$build/views/quemado_ce_ss.lib"
+
+[[rebuilt]]
+committed = "views/quemado_ce_ff.lib"
+built = "$build/views/quemado_ce_ff.lib"
+
+[[rebuilt]]
+committed = "views/quemado_ce_func.sdc"
+built = "$build/views/quemado_ce_func.sdc"
+
+[[rebuilt]]
+committed = "views/quemado_ce_func_ff.sdc"
+built = "$build/views/quemado_ce_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/quemado_ce_shift.sdc"
+built = "$build/views/quemado_ce_shift.sdc"
+
+[[rebuilt]]
+committed = "views/quemado_ce_shift_ff.sdc"
+built = "$build/views/quemado_ce_shift_ff.sdc"
+
 # faults of this design; each damages the copy's routed database and final netlist, and its own check must catch it
 [[fault]]
 name = "slice_register_moved"
