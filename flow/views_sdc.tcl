@@ -27,7 +27,7 @@ foreach line $lines {
 
 set out {}
 foreach line $lines {
-  # the helper and its comment give way to the measured arrivals
+  # the sourced arrival procedure and its comment give way to the measured arrivals
   if {[regexp {^\s*source\s} $line]} {
     while {[llength $out] > 0 && [string match "#*" [lindex $out end]]} {
       set out [lrange $out 0 end-1]
