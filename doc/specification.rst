@@ -453,20 +453,22 @@ signoff-04) and left the outline as it was.
 Port budgets
 ~~~~~~~~~~~~
 
-Every port is registered inside the block, so a port budget covers the input
-buffer and the wire to the port register, or the clock-to-output delay, the
-wire and the output buffer, counted from the mean clock arrival. The budgets
-leave the rest of each period to the neighbor and the wire between the blocks:
+Every port is registered inside the block. The constraints give each port an
+input or output delay, which is the time spent outside the block (the
+neighbor's register and logic and the wire between the blocks), counted from
+the mean clock arrival at the block's registers. The block keeps the rest of
+the period for the input buffer and the wire to the port register, or for the
+clock-to-output delay, the wire and the output buffer:
 
-==================  =========  ======  ============
-ports               clock      budget  neighbor's
-==================  =========  ======  ============
-fft_*               core       330 ps  611 ps
-offset_*            core       376 ps  565 ps
-eq_*                core       376 ps  565 ps
-ahb_*               fabric     1.375   1.125 ns
-scan_* (shift)      tester     3.0 ns  7.0 ns
-==================  =========  ======  ============
+==================  =========  ===============  ==============
+ports               clock      outside (delay)  inside
+==================  =========  ===============  ==============
+fft_*               core       330 ps           611 ps
+offset_*            core       376 ps           565 ps
+eq_*                core       376 ps           565 ps
+ahb_*               fabric     1.375 ns         1.125 ns
+scan_* (shift)      tester     3.0 ns           7.0 ns
+==================  =========  ===============  ==============
 
 The central band puts the east and west port registers within 45 um of their
 pins, which is about 40 ps of wire at M4 and M6.
