@@ -19,22 +19,32 @@ proc is_buffer {inst} {
 
 # port buffers
 # every port that switches meets a buffer alone, and its net is kept from the repairs,
-# which would otherwise hang rebuilt logic straight on the port again
+# which would otherwise hang rebuilt logic straight on the port again. An input's buffer
+# also stands beside its pin: the timing model gives the top an input's wire as one lumped
+# load, which read 7 ps slower than the wire itself where the first cell was 60 um away.
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} ||
       [$bterm getName] in [env_list UNBUFFERED_PORTS]} {
     continue
   }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set box [$bterm getBBox]
+  set pin_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
+    if {($input || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+    lassign [pin_center $iterm] x y
+    if {$input && abs($x - $pin_x) + abs($y - $pin_y) > $::env(PORT_BUFFER_REACH)} {
       set bare 1
     }
   }
   if {$bare} {
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
-      -buffer_name port_buffer -net_name port_net
+      -location [list $pin_x $pin_y] -buffer_name port_buffer -net_name port_net
     puts "port [$bterm getName] buffered"
   }
   [$bterm getNet] setDoNotTouch 1

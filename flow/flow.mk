@@ -141,6 +141,7 @@ export BANK_CLOCK_PIN       = clk
 
 # clocks get their tree, and the two test controls are constant in every mode
 export PORT_BUFFER      = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_REACH = 5
 export UNBUFFERED_PORTS = core_clk fabric_clk test_mode scan_en
 
 # the platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
