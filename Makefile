@@ -54,6 +54,8 @@ include scripts/scan.mk
 include scripts/xprop.mk
 include scripts/checks.mk
 include scripts/faults.mk
+include scripts/integration.mk
+include scripts/clock.mk
 
 .PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 
