@@ -178,9 +178,10 @@ Later findings
      - low
      - The correction is removed from the correlator, the reference model
        and the specification. Each lane's angle is now twice its phase.
-     - the model stops any run in which a valid pass reads a word of an
-       older epoch; no run of the testbench produces such a pass, so the check
-       guards the premise but does not exercise it
+     - test=startup, in which a switch of channel 2 lands inside that
+       channel's own pass and the mask is full again before the pass ends; the
+       run fails unless that happened, and the model stops any run in which a
+       valid pass reads a word of an older epoch
    * - L2
      - A pass that stores a result while the channel's previous result is
        still waiting did not restart the detector's two-cycle wait, so a
@@ -190,4 +191,6 @@ Later findings
      - A store clears the channel's wait, so a carrier 0 within two cycles
        after any store applies nothing and the new result waits for the next
        carrier 0. The specification states the rule.
-     - test=overwrite, which fails on the RTL before the fix
+     - test=overwrite, which moves its carrier 0 one edge at a time until
+       the probes bracket the two-cycle wait after the store, and fails on the
+       RTL before the fix

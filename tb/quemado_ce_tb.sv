@@ -155,6 +155,9 @@ module quemado_ce_tb;
   int offsets_matched = 0;
   longint first_carrier_after_reset = 0;
   longint first_request_after_reset = 0;
+  int switches_in_pass = 0;
+  int passes_across_switch = 0;
+  bit switch_after_pass = 0;
   bit verbose = 0;
 
   function automatic void fail(string text);
@@ -322,6 +325,8 @@ module quemado_ce_tb;
                        pass_ch, end_hi, pass_end_lo));
         end_hi = pass_end_lo;
       end
+      if (model.start_full[pass_ch] && model.get_mask(pass_ch) == 4'hF && model.get_epoch(pass_ch) != model.start_epoch[pass_ch])
+        passes_across_switch++;
       model.finish_pass(pass_ch);
       if (verbose)
         note($sformatf("model pass of channel %0d: valid %0d result %0d peak %0d earliest %0d latest %0d",
@@ -426,6 +431,10 @@ module quemado_ce_tb;
       head_words_moved = 1;
     if (model.offset_sent)
       match_offset(e.t, model.offset_channel, model.offset_value);
+    if (model.switched && watched && e.t > pass_start_hi) begin
+      switches_in_pass++;
+      note($sformatf("channel %0d switches epoch inside its own pass", e.ch));
+    end
     if (model.pass_queued)
       tracker_queue(e.ch, e.t);
     if (e.t > model_time)
@@ -2104,8 +2113,12 @@ module quemado_ce_tb;
       fail("bench: the model has no result for one of the channels");
     note($sformatf("centers %0d and %0d", model.get_center(2), model.get_center(3)));
 
-    // channel 2 through its switch: a spent result must not come back after it
+    // channel 2 through its switch: a spent result must not come back after it. The switch lands inside a
+    // pass of channel 2 and the mask is full again before that pass ends, so only the epoch makes it invalid.
     for (int i = 7; i <= 10; i++) begin
+      if (i == 9 && switch_after_pass)
+        while (pass_running && pass_ch == 2)
+          wait_cycles(1000);
       stream(2, (i - 1) % 4, KIND_STATIC);
       wait_stream_idle();
       wait_sweeps_done();
@@ -2126,6 +2139,10 @@ module quemado_ce_tb;
     order_range(2, 0, 40);
     order_range(2, 3000, 3040);
     wait_orders_done();
+    note($sformatf("%0d switches inside a pass of the same channel, %0d passes full across a switch",
+                   switches_in_pass, passes_across_switch));
+    if (switches_in_pass == 0 || passes_across_switch == 0)
+      fail("bench: no switch of channel 2 took effect inside its own pass with the mask full again at its end");
   endtask
 
   task automatic test_edges();
@@ -2702,18 +2719,47 @@ module quemado_ce_tb;
 
   // a result stored over an older one that is still waiting. Every pass of channel 2 below starts from
   // an idle correlator at the acceptance of a carrier 5616 and sees no stall, so its store comes a fixed
-  // number of edges later. STORE_LEAD is that distance as measured on the RTL (+store_lead= overrides
-  // it), and a run whose probes no longer straddle the store fails.
-  localparam int STORE_LEAD = 161099;
-  localparam int PROBE_OFFSETS[3] = '{-1, 0, 1};
+  // number of edges later, expected STORE_DELAY edges after the pass cycles (+store_lead= sets the whole
+  // lead). The probes move one edge at a time from just before that point, down until one applies the
+  // older result and then up until one applies the newer result, so that they bracket the two-cycle wait
+  // after the store.
+  localparam int STORE_DELAY = 21;
+  localparam int SWEEP_FIRST = -1;
+  localparam int SWEEP_PROBES = 7;
+  localparam int THRESHOLD_COUNT = 4;
+  localparam int THRESHOLDS[THRESHOLD_COUNT] = '{100, 4, 25, 40};
   localparam int PROBE_OLDER = 0;
   localparam int PROBE_NONE = 1;
   localparam int PROBE_NEWER = 2;
 
+  bit threshold_marked[THRESHOLD_COUNT];
+  int threshold_earliest[THRESHOLD_COUNT];
+  int threshold_center[THRESHOLD_COUNT];
+
+  // next threshold after index last whose result differs from the waiting one and from the center in force
+  function automatic int next_threshold(int last, int waiting_earliest, int waiting_center, int center);
+    int i;
+    for (int n = 1; n <= THRESHOLD_COUNT; n++) begin
+      i = (last + n) % THRESHOLD_COUNT;
+      if (threshold_marked[i] && threshold_earliest[i] != waiting_earliest && threshold_center[i] != waiting_center
+          && threshold_center[i] != center)
+        return i;
+    end
+    return -1;
+  endfunction
+
   task automatic test_overwrite();
     int ch;
     int lead;
-    int threshold[4];
+    int delta;
+    int lowest;
+    int highest;
+    int choice;
+    int races;
+    bit older_seen;
+    bit last_probe;
+    int store_low;
+    int store_high;
     int older_center;
     int older_earliest;
     int newer_center;
@@ -2723,19 +2769,20 @@ module quemado_ce_tb;
     int offset_samples;
     bit [13:0] newer_offset;
     longint queued;
-    longint probe;
+    longint probe_time;
+    longint power;
+    longint limit;
     logic [31:0] status;
     int seen_center;
     event_t e;
     string seen;
 
     ch = 2;
-    lead = STORE_LEAD;
+    lead = pass_cycles + STORE_DELAY;
     void'($value$plusargs("store_lead=%d", lead));
-    watchdog_cycles = 8 * longint'(pass_cycles) + 100000;
-    threshold = '{100, 4, 25, 40};
+    watchdog_cycles = (SWEEP_PROBES + 5) * longint'(pass_cycles) + 100000;
 
-    // each threshold in turn marks one more echo, so that consecutive results differ in their earliest echo
+    // the thresholds mark the echoes below one by one, so that the results differ in their earliest echo
     clear_paths(ch);
     add_path(ch, 10.0, 0.0, 0.1);
     add_path(ch, 3.0, -15.0, 0.7);
@@ -2745,8 +2792,23 @@ module quemado_ce_tb;
 
     // words at the fixed point of the extractor, so that later symbols of the same phase change nothing
     set_register(ADDR_CTRL, 32'd0);
-    set_register(ADDR_DETECT, detect_word(threshold[0], 32, 0, 0));
+    set_register(ADDR_DETECT, detect_word(THRESHOLDS[0], 32, 0, 0));
     wait_cycles(crossing_cycles);
+
+    // result of each threshold over these words
+    probe_pass(ch, 0, power, limit);
+    probe.finish_pass(ch);
+    for (int i = 0; i < THRESHOLD_COUNT; i++) begin
+      probe.write_register(ADDR_DETECT, detect_word(THRESHOLDS[i], 32, 0, 0));
+      probe.run_pass(ch);
+      threshold_marked[i] = probe.pass_result;
+      threshold_earliest[i] = probe.pass_earliest[ch];
+      threshold_center[i] = probe.pass_earliest[ch] + probe.pass_latest[ch];
+      if (verbose)
+        note($sformatf("threshold %0d: earliest %0d, center %0d", THRESHOLDS[i], threshold_earliest[i],
+                       threshold_center[i]));
+    end
+
     fill(ch, KIND_STATIC);
     wait_stream_idle();
     wait_idle();
@@ -2755,7 +2817,12 @@ module quemado_ce_tb;
     stream(ch, 3, KIND_STATIC);
     wait_stream_idle();
     queued = symbol_end_time[ch];
-    set_register(ADDR_DETECT, detect_word(threshold[1], 32, 0, 0));
+    choice = next_threshold(0, threshold_earliest[0], threshold_center[0], model.get_center(ch));
+    if (choice < 0) begin
+      fail("bench: no threshold gives a second result");
+      return;
+    end
+    set_register(ADDR_DETECT, detect_word(THRESHOLDS[choice], 32, 0, 0));
     wait_cycles(queued + pass_cycles - 2000 - 1 - cycle);
     stream(ch, 3, KIND_STATIC);
     wait_cycles(4000);
@@ -2763,17 +2830,25 @@ module quemado_ce_tb;
       fail("bench: the first pass of channel 2 left no result");
       return;
     end
-    set_register(ADDR_DETECT, detect_word(threshold[1], 32, model.result_earliest[ch], 0));
+    set_register(ADDR_DETECT, detect_word(THRESHOLDS[choice], 32, model.result_earliest[ch], 0));
     wait_stream_idle();
     queued = symbol_end_time[ch];
 
-    foreach (PROBE_OFFSETS[i]) begin
+    // store edge bounds, relative to the lead
+    store_low = SWEEP_FIRST - 1000;
+    store_high = SWEEP_FIRST + 1000;
+    races = 0;
+    older_seen = 0;
+    delta = SWEEP_FIRST;
+    lowest = delta;
+    highest = delta;
+    for (int probes = 1; probes <= SWEEP_PROBES; probes++) begin
       // the older result is on target, the newer one is not
       wait_cycles(2000);
       older_center = model.result_center[ch];
       older_earliest = model.result_earliest[ch];
-      if (!model.pass_marked[ch] || !pass_running || pass_ch != ch) begin
-        fail("bench: no pass of channel 2 with a result is running");
+      if (!model.result_ready[ch] || !model.pass_marked[ch] || !pass_running || pass_ch != ch) begin
+        fail("bench: no pass of channel 2 with a result is running over a waiting result");
         return;
       end
       newer_earliest = model.pass_earliest[ch];
@@ -2789,10 +2864,11 @@ module quemado_ce_tb;
       newer_offset = 14'(offset_samples);
 
       // the model takes the probe only once its outcome is known
-      probe = queued + lead + PROBE_OFFSETS[i];
-      hold_from = probe;
-      wait_cycles(probe - 1 - cycle);
-      if (i == $size(PROBE_OFFSETS) - 1)
+      probe_time = queued + lead + delta;
+      hold_from = probe_time;
+      wait_cycles(probe_time - 1 - cycle);
+      last_probe = (probes == SWEEP_PROBES);
+      if (last_probe)
         stream(ch, 3, KIND_STATIC, 0, 0, 0);
       else
         stream(ch, 3, KIND_STATIC);
@@ -2810,8 +2886,8 @@ module quemado_ce_tb;
         outcome = PROBE_NEWER;
       else begin
         seen = (strobes.size() == 0) ? "no offset" : $sformatf("offset %0d", $signed(strobes[0].value));
-        fail($sformatf("carrier 0 at store %0d: center %0d with %s; whole results are (%0d, no offset) and (%0d, offset %0d), or center %0d unchanged",
-                       PROBE_OFFSETS[i], seen_center, seen, older_center, newer_center, offset_samples, before_center));
+        fail($sformatf("carrier 0 at lead %0d: center %0d with %s; whole results are (%0d, no offset) and (%0d, offset %0d), or center %0d unchanged",
+                       lead + delta, seen_center, seen, older_center, newer_center, offset_samples, before_center));
         return;
       end
       if (outcome == PROBE_OLDER)
@@ -2820,20 +2896,35 @@ module quemado_ce_tb;
         seen = "no result";
       else
         seen = "the newer result";
-      note($sformatf("carrier 0 at store %0d: center %0d, %s applied", PROBE_OFFSETS[i], seen_center, seen));
-      if (outcome != ((PROBE_OFFSETS[i] < 0) ? PROBE_OLDER : PROBE_NONE))
-        fail($sformatf("bench: carrier 0 at store %0d missed the store window, so the store lead of %0d is off",
-                       PROBE_OFFSETS[i], lead));
+      note($sformatf("carrier 0 at lead %0d: center %0d, %s applied", lead + delta, seen_center, seen));
+
+      // one store edge explains every probe: the older result before it, nothing at it and the next edge,
+      // the newer result after that
+      if (outcome == PROBE_OLDER) begin
+        older_seen = 1;
+        store_low = (delta + 1 > store_low) ? delta + 1 : store_low;
+      end else if (outcome == PROBE_NONE) begin
+        races++;
+        store_low = (delta - 1 > store_low) ? delta - 1 : store_low;
+        store_high = (delta < store_high) ? delta : store_high;
+      end else begin
+        store_high = (delta - 2 < store_high) ? delta - 2 : store_high;
+      end
+      if (store_low > store_high) begin
+        fail($sformatf("carrier 0 at lead %0d applied %s, which no store edge explains together with the probes before it",
+                       lead + delta, seen));
+        return;
+      end
 
       // the model follows the outcome: the pass ends before the probe unless the older result was applied
       if (outcome != PROBE_OLDER) begin
-        end_force = probe - 1;
-        tracker_time = probe - 2;
-        tracker_advance(probe - 1);
+        end_force = probe_time - 1;
+        tracker_time = probe_time - 2;
+        tracker_advance(probe_time - 1);
         end_force = -1;
       end
       e = events.pop_front();
-      if (e.kind != EVENT_CARRIER || e.t != probe || e.k != 0)
+      if (e.kind != EVENT_CARRIER || e.t != probe_time || e.k != 0)
         fail("bench: the held event is not the probe");
       if (outcome == PROBE_NONE)
         model.result_ready[ch] = 0;
@@ -2844,17 +2935,34 @@ module quemado_ce_tb;
       read_status(ch, status);
       if ((status & 32'h001F_F3FF) !== (model.status_word(ch) & 32'h001F_F3FF))
         fail($sformatf("CH%0d_STATUS is 0x%08h, expected 0x%08h", ch, status, model.status_word(ch)));
-      if (outcome == PROBE_NEWER || i == $size(PROBE_OFFSETS) - 1)
+      if (outcome == PROBE_NEWER || last_probe)
         break;
 
-      // next pass with the next threshold, judged against the result now waiting
+      // next pass, judged against the result now waiting
       while (pass_running)
         wait_cycles(8);
-      set_register(ADDR_DETECT, detect_word(threshold[i + 2], 32, model.result_earliest[ch], 0));
+      choice = next_threshold(choice, model.result_earliest[ch], model.result_center[ch], model.get_center(ch));
+      if (choice < 0) begin
+        fail("bench: no threshold gives a result apart from the waiting one and the center");
+        return;
+      end
+      set_register(ADDR_DETECT, detect_word(THRESHOLDS[choice], 32, model.result_earliest[ch], 0));
       wait_stream_idle();
       queued = symbol_end_time[ch];
+      delta = (outcome == PROBE_NONE && !older_seen) ? lowest - 1 : highest + 1;
+      lowest = (delta < lowest) ? delta : lowest;
+      highest = (delta > highest) ? delta : highest;
     end
 
+    note($sformatf("%0d carriers 0 in the wait after a store over a waiting result", races));
+    if (races == 0)
+      fail($sformatf("bench: no carrier 0 at leads %0d to %0d fell in the wait after a result stored over a waiting one",
+                     lead + lowest, lead + highest));
+    else if (!older_seen || outcome != PROBE_NEWER)
+      fail($sformatf("bench: the probes at leads %0d to %0d do not reach both sides of the wait after the store",
+                     lead + lowest, lead + highest));
+    else
+      note($sformatf("results stored at lead %0d", lead + store_low));
     if (outcome == PROBE_NEWER)
       return;
 
@@ -2875,6 +2983,7 @@ module quemado_ce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     verbose = $test$plusargs("verbose");
+    switch_after_pass = $test$plusargs("switch_after_pass");
     void'($urandom(seed));
     crossing_cycles = int'($ceil(16.0 * FABRIC_PERIOD / core_period)) + 8 + 4;
     build_prbs();
