@@ -56,6 +56,7 @@ include scripts/checks.mk
 include scripts/faults.mk
 include scripts/integration.mk
 include scripts/clock.mk
+include scripts/sram.mk
 
 .PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 

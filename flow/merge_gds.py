@@ -17,7 +17,9 @@ def main(def_file, gds_file):
                         setting("TECH_LEF") + setting("SC_LEF") + setting("ADDITIONAL_LEFS")]
     lefdef.read_lef_with_def = False
     lefdef.paths_relative_to_cwd = True
-    lefdef.macro_resolution_mode = 1
+    # every macro is read as an empty cell of its own name; the kit's layouts fill the standard
+    # cells below, and the SRAM stays empty, a placeholder for its maker's layout
+    lefdef.macro_resolution_mode = 2
     options.lefdef_config = lefdef
 
     layout = db.Layout()
@@ -37,12 +39,18 @@ def main(def_file, gds_file):
         cell_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
         layout.read(path, cell_options)
 
-    # the SRAMs have no drawn layout and stay as their LEF abstract
-    abstract = sorted(name for name in placed - drawn if not name.startswith("VIA"))
-    unexpected = [name for name in abstract if not name.startswith(os.environ["MACRO_MASTER"])]
+    # the SRAMs have no layout in the kit
+    empty = sorted(name for name in placed - drawn if not name.startswith("VIA"))
+    unexpected = [name for name in empty if not name.startswith(os.environ["MACRO_MASTER"])]
     if unexpected:
         sys.exit(f"no layout for {len(unexpected)} cells: {' '.join(unexpected[:20])}")
-    print(f"{len(placed & drawn)} cells from the kit's layouts, abstracts for {' '.join(abstract)}")
+    # a ghost cell would be referenced and never defined, so the placeholder is written as a real empty cell
+    for name in empty:
+        cell = layout.cell(name)
+        if not cell.bbox().empty():
+            sys.exit(f"the placeholder {name} holds shapes")
+        cell.ghost_cell = False
+    print(f"{len(placed & drawn)} cells from the kit's layouts, empty placeholders for {' '.join(empty)}")
 
     for cell in [layout.cell(index) for index in layout.each_top_cell()]:
         if cell.cell_index() != top.cell_index():
