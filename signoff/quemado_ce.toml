@@ -67,10 +67,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so the bit that tells them apart is not read"
 
-[[retimed]]
-registers = ["u_interp.*"]
-reason = "synthesis renames and recodes the interpolator's product and window registers, so they have no partner by name; the equivalence proof of the synthesized netlist against the sources covers them"
-
 # hand-off views, committed under views/ and built again by make views
 [[rebuilt]]
 committed = "views/quemado_ce.lef"
