@@ -57,6 +57,7 @@ include scripts/faults.mk
 include scripts/integration.mk
 include scripts/clock.mk
 include scripts/sram.mk
+-include tools/mutants.mk
 
 .PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 
