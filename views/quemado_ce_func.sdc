@@ -26,35 +26,35 @@ set_load 3 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers of the routed block
 # mean arrival in ps, mode func:
-#   core_clk    ss  277.1  ff  170.6
-#   fabric_clk  ss  193.4  ff  116.8
+#   core_clk    ss  277.5  ff  171.1
+#   fabric_clk  ss  192.7  ff  116.2
 # this file uses the ss arrivals
 
 # east edge, fft engine
 set fft_inputs [get_ports {fft_valid fft_channel fft_phase fft_carrier fft_re fft_im}]
-set_input_delay -clock core_clk -max [expr {330 + 277.1}] $fft_inputs
-set_input_delay -clock core_clk -min [expr {0 + 277.1}] $fft_inputs
-set_output_delay -clock core_clk -max [expr {330 - 277.1}] [get_ports fft_ready]
-set_output_delay -clock core_clk -min [expr {0 - 277.1}] [get_ports fft_ready]
+set_input_delay -clock core_clk -max [expr {330 + 277.5}] $fft_inputs
+set_input_delay -clock core_clk -min [expr {0 + 277.5}] $fft_inputs
+set_output_delay -clock core_clk -max [expr {330 - 277.5}] [get_ports fft_ready]
+set_output_delay -clock core_clk -min [expr {0 - 277.5}] [get_ports fft_ready]
 set offset_outputs [get_ports {offset_valid offset_channel offset_value}]
-set_output_delay -clock core_clk -max [expr {376 - 277.1}] $offset_outputs
-set_output_delay -clock core_clk -min [expr {0 - 277.1}] $offset_outputs
+set_output_delay -clock core_clk -max [expr {376 - 277.5}] $offset_outputs
+set_output_delay -clock core_clk -min [expr {0 - 277.5}] $offset_outputs
 
 # west edge, equalizer
 set eq_inputs [get_ports {eq_req_valid eq_req_channel eq_req_carrier}]
-set_input_delay -clock core_clk -max [expr {376 + 277.1}] $eq_inputs
-set_input_delay -clock core_clk -min [expr {0 + 277.1}] $eq_inputs
+set_input_delay -clock core_clk -max [expr {376 + 277.5}] $eq_inputs
+set_input_delay -clock core_clk -min [expr {0 + 277.5}] $eq_inputs
 set eq_outputs [get_ports {eq_req_ready eq_est_valid eq_est_re eq_est_im}]
-set_output_delay -clock core_clk -max [expr {376 - 277.1}] $eq_outputs
-set_output_delay -clock core_clk -min [expr {0 - 277.1}] $eq_outputs
+set_output_delay -clock core_clk -max [expr {376 - 277.5}] $eq_outputs
+set_output_delay -clock core_clk -min [expr {0 - 277.5}] $eq_outputs
 
 # south edge, ahb-lite
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
-set_input_delay -clock fabric_clk -max [expr {1375 + 193.4}] $ahb_inputs
-set_input_delay -clock fabric_clk -min [expr {0 + 193.4}] $ahb_inputs
+set_input_delay -clock fabric_clk -max [expr {1375 + 192.7}] $ahb_inputs
+set_input_delay -clock fabric_clk -min [expr {0 + 192.7}] $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
-set_output_delay -clock fabric_clk -max [expr {1375 - 193.4}] $ahb_outputs
-set_output_delay -clock fabric_clk -min [expr {0 - 193.4}] $ahb_outputs
+set_output_delay -clock fabric_clk -max [expr {1375 - 192.7}] $ahb_outputs
+set_output_delay -clock fabric_clk -min [expr {0 - 192.7}] $ahb_outputs
 
 # core reset
 # core_rst_n is asynchronous and reaches only the first stage of reset_sync here, so one core period bounds it
