@@ -16,9 +16,23 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# hold repair on the extracted wires
+# slew and hold repair on the extracted wires
+# scan enable is held constant in both modes, and the repair passes over a constant net, so
+# its tree is repaired with the case analysis lifted; two of its pins were 8 ps over the slew
+# limit on the extracted wires
 global_route -start_incremental
 set members [release_groups]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+set_mode func
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+set_mode func
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 restore_groups $members
 
