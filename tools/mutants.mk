@@ -1,7 +1,9 @@
 # mutants as patches of the sources, each proved against the unchanged sources
-MUTANTS ?= default_100 seed2_14 seed2_29 seed2_96 seed2_108
+# none is the control, the unchanged sources through the same steps
+MUTANTS ?= none default_100 seed2_14 seed2_29 seed2_96 seed2_108
 MUTANT_DIR := $(BUILD)/mutants
 MUTANT_BUDGET ?= 1200
+MUTANT_EFFORT ?= medium
 
 # both resets are held at the start, as the checker asks, since a mutant may power up in a state the sources lack
 MUTANT_RESET_CYCLES ?= 8
@@ -17,16 +19,25 @@ $(MUTANT_DIR)/reference.v: $(RTL)
 	    --remove-port scan_out --threads $(THREADS) -o $@ --findings $(@D)/reference.findings \
 	    $(RTL) > $(@D)/reference.log 2>&1 || { tail -n 30 $(@D)/reference.log; exit 1; }
 
+# a copy of the sources with the patch of mutant $(1) applied, or with none for the control
+define synth_mutant
+rm -rf $(MUTANT_DIR)/$(1)/rtl $(@D)
+mkdir -p $(MUTANT_DIR)/$(1)/rtl $(@D)
+cp $(RTL) $(MUTANT_DIR)/$(1)/rtl/
+$(if $(filter-out none,$(1)),patch --silent --forward -p1 -d $(MUTANT_DIR)/$(1) < $<)
+$(SYNTH) $(SYNTH_SCRIPT) out $(@D) top $(TOP) threads $(THREADS) effort $(MUTANT_EFFORT) \
+    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
+    parameters "$(PARAMETERS)" files "$(addprefix $(MUTANT_DIR)/$(1)/,$(RTL))" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
+    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+test -s $@
+endef
+
 $(MUTANT_DIR)/%/synth/$(TOP).v: tests/cases/mutant_%.patch $(RTL) $(SYNTH_SCRIPT)
-	rm -rf $(MUTANT_DIR)/$*/rtl $(@D)
-	mkdir -p $(MUTANT_DIR)/$*/rtl $(@D)
-	cp $(RTL) $(MUTANT_DIR)/$*/rtl/
-	patch --silent --forward -p1 -d $(MUTANT_DIR)/$* < $<
-	$(SYNTH) $(SYNTH_SCRIPT) out $(@D) top $(TOP) threads $(THREADS) effort medium \
-	    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
-	    parameters "$(PARAMETERS)" files "$(addprefix $(MUTANT_DIR)/$*/,$(RTL))" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
-	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
-	test -s $@
+	$(call synth_mutant,$*)
+
+# the control runs the unchanged sources through the same steps, and must be proved
+$(MUTANT_DIR)/none/synth/$(TOP).v: $(RTL) $(SYNTH_SCRIPT)
+	$(call synth_mutant,none)
 
 # the checker runs in the real folder with its inputs one below, as for the block's netlist
 $(MUTANT_DIR)/%/verdict: $(MUTANT_DIR)/%/synth/$(TOP).v $(MUTANT_DIR)/reference.v $(EQUIV_SCRIPT)
