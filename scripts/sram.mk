@@ -38,3 +38,10 @@ check-sram-spacing-cases: $(SRAM_DEF)
 own-checks: check-sram-spacing
 
 own-check-cases: check-sram-spacing-cases
+
+# windows of the routed layout that the deck has checked in the sign-off runs named in DRC_RUNS
+.PHONY: drc-coverage
+
+drc-coverage:
+	@test -n "$(DRC_RUNS)" || { echo "DRC_RUNS names no sign-off run folder"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_coverage.py $(FINAL_DIR)/$(DESIGN_NAME).def $(DRC_RUNS)
