@@ -24,6 +24,8 @@ signoff-02  62f42fd   whole sign-off      +21.0     0           +10.0     n/a   
 signoff-03  21b4a9c   whole sign-off      +29.8     0           +10.0     n/a         26     39,839 (5)   52,609
 route-03    b0c3073   routed, hold ECO    +20.0     0           +10.4 (3) none (4)    0      22,484       51,879
 signoff-04  b0c3073   whole sign-off      +34.8     0           +10.1     n/a         30     39,839 (5)   51,875
+signoff-05  40be2ad   whole, stopped      +34.0 (6) 0           +10.3 (6) n/a         n/a    39,839 (5)   51,875
+signoff-06  addbf54   whole sign-off      +48.0     0           +10.0     n/a         0      39,839 (5)   51,875
 ==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -32,7 +34,8 @@ clocks. (2) means not globally routed yet; area includes the four macros
 without room. (5) is the die area. The DRC figures of the route runs are the
 router's counts (route-01's all on the supply grid); those of the sign-off runs
 are the deck's judged markers in its sample of windows (signoff-02's all at the
-SRAM pins).
+SRAM pins). (6) signoff-05 was stopped before its record; its slacks are the
+flow's own figure after the ECO.
 
 Records
 -------
@@ -50,9 +53,17 @@ Records
 * ``signoff-03.rst``: the third whole run, on the RTL before the fix of review
   item L2 (``signoff-03-report.txt``).
 * ``route-03.rst``: the layout of the frozen RTL.
-* ``signoff-04.rst``: the whole run of record, with the project's own checks
-  (``signoff-04-report.txt``, ``own-check-cases.txt``, ``signoff.csv``).
+* ``signoff-04.rst``: the whole run of record of the first closure, with the
+  project's own checks (``signoff-04-report.txt``).
+* ``drc-draws.rst``: the SRAMs as empty cells in the GDS, and the DRC draws
+  over further windows.
+* ``mutant-proofs.rst``: the equivalence runs and the lock-step simulation of
+  the surviving mutants.
+* ``signoff-05.rst``: a whole run stopped at the scan enable's slew miss.
+* ``signoff-06.rst``: the whole run of record of the closure, with the
+  project's own checks (``signoff-06-report.txt``, ``own-check-cases.txt``,
+  ``signoff.csv``).
 
-The layout picture of place-05 is ``layout.png`` and its worst path is in
-``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
+The picture of the routed layout of signoff-06 is ``layout.png``, and the
+worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.
