@@ -450,6 +450,14 @@ stored over a waiting one restarts the detector's two-cycle wait
 (test=overwrite failed before it). It moved synthesis to 51,875 cells (run
 signoff-04) and left the outline as it was.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the frozen RTL with its one later fix, laid out as at commit
+addbf54: the port buffers beside the input pins and the scan enable repaired
+for slew on the routed wires. Neither change touched the RTL or the outline.
+The release commit and its whole sign-off run are named in the README.
+
 Port budgets
 ~~~~~~~~~~~~
 
