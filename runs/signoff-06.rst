@@ -60,8 +60,14 @@ such as ``derot_term_im[0][58]``, and so found no pair; the 909 differing next
 states all come through them. A trial run of the check alone on the earlier
 layout of the same synthesized netlist had paired them all and passed, so the
 ``[[retimed]]`` entry had been taken out before this run. It now lists these
-eight arrays only, in place of the whole interpolator, and a run of the rtl
-check alone on this run's build with that entry is recorded in the README.
+eight arrays only, in place of the whole interpolator. With that entry,
+``signoff run signoff/quemado_ce.toml --only rtl -D build=B -j 3`` on this
+run's build (commit 87773d2) passed, in 21 min:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1279 s
+           note: not a full proof: 1864 of 21038 compare points rest on 20000 random cycles (u_bank0.address_q[0], ...
 
 The project's own checks after the command all passed. The layout check found
 SLVT at 19.9% of the standard cells, the band at 51.3% without fill, 53.89%
