@@ -6,27 +6,28 @@ in the functional mode, with 5% OCV, the clock uncertainty and the scan flops
 in, and with ideal clocks until a tree is built. A record follows for every run
 that decided something.
 
-==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
-run         commit    stage reached       WNS (ps)  TNS (ps)    hold      overflow    DRC    area (um2)   cells
-==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
-synth-01    7611560   synthesis, L = 2    -32 (1)   n/a         n/a       n/a         n/a    20,046       46,980
-place-01    9ee18fc   global placement    -60.0     -2,450      +28.7     n/a (2)     n/a    21,139       47,016
-place-02    9dd1a39   global placement    -64.9     -99         +27.8     n/a (2)     n/a    21,243       47,414
-place-03    090c66b   global placement    -2.9      -2.9        +24.7     n/a (2)     n/a    21,338       48,312
-synth-02    090c66b   synthesis, L = 3    -56 (1)   n/a         n/a       n/a         n/a    20,697       51,379
-place-04    fb220b3   global placement    +4.3      0           +26.3     n/a (2)     n/a    21,900       51,379
-synth-03    256bc8f   synthesis, L = 3    -22 (1)   n/a         n/a       n/a         n/a    20,894       54,028
-place-05    256bc8f   global placement    +2.0      0           +26.5     n/a (2)     n/a    22,051       54,028
-route-01    357d4a1   routed, GDS         +26.4     0           +8.2 (3)  none (4)    383    22,662       54,028
-signoff-01  357d4a1   whole sign-off      +34.9     0           +8.1      n/a         414    40,128 (5)   54,024
-route-02    62f42fd   routed, hold ECO    +26.1     0           +10.7 (3) none (4)    0      22,598       52,613
-signoff-02  62f42fd   whole sign-off      +21.0     0           +10.0     n/a         26     39,839 (5)   52,609
-signoff-03  21b4a9c   whole sign-off      +29.8     0           +10.0     n/a         26     39,839 (5)   52,609
-route-03    b0c3073   routed, hold ECO    +20.0     0           +10.4 (3) none (4)    0      22,484       51,879
-signoff-04  b0c3073   whole sign-off      +34.8     0           +10.1     n/a         30     39,839 (5)   51,875
-signoff-05  40be2ad   whole, stopped      +34.0 (6) 0           +10.3 (6) n/a         n/a    39,839 (5)   51,875
-signoff-06  addbf54   whole sign-off      +48.0     0           +10.0     n/a         0      39,839 (5)   51,875
-==========  ========  ==================  ========  ==========  ========  ==========  =====  ===========  ======
+==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
+run         commit    stage reached       WNS (ps)  TNS (ps)    hold        overflow    DRC    area (um2)   cells
+==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
+synth-01    7611560   synthesis, L = 2    -32 (1)   n/a         n/a         n/a         n/a    20,046       46,980
+place-01    9ee18fc   global placement    -60.0     -2,450      +28.7       n/a (2)     n/a    21,139       47,016
+place-02    9dd1a39   global placement    -64.9     -99         +27.8       n/a (2)     n/a    21,243       47,414
+place-03    090c66b   global placement    -2.9      -2.9        +24.7       n/a (2)     n/a    21,338       48,312
+synth-02    090c66b   synthesis, L = 3    -56 (1)   n/a         n/a         n/a         n/a    20,697       51,379
+place-04    fb220b3   global placement    +4.3      0           +26.3       n/a (2)     n/a    21,900       51,379
+synth-03    256bc8f   synthesis, L = 3    -22 (1)   n/a         n/a         n/a         n/a    20,894       54,028
+place-05    256bc8f   global placement    +2.0      0           +26.5       n/a (2)     n/a    22,051       54,028
+route-01    357d4a1   routed, GDS         +26.4     0           +8.2 (3)    none (4)    383    22,662       54,028
+signoff-01  357d4a1   whole sign-off      +34.9     0           +8.1        n/a         414    40,128 (5)   54,024
+route-02    62f42fd   routed, hold ECO    +26.1     0           +10.7 (3)   none (4)    0      22,598       52,613
+signoff-02  62f42fd   whole sign-off      +21.0     0           +10.0       n/a         26     39,839 (5)   52,609
+signoff-03  21b4a9c   whole sign-off      +29.8     0           +10.0       n/a         26     39,839 (5)   52,609
+route-03    b0c3073   routed, hold ECO    +20.0     0           +10.4 (3)   none (4)    0      22,484       51,879
+signoff-04  b0c3073   whole sign-off      +34.8     0           +10.1       n/a         30     39,839 (5)   51,875
+signoff-05  40be2ad   whole, stopped (6)  +34.0     0           +10.3       n/a         n/a    39,839 (5)   51,875
+signoff-06  addbf54   whole sign-off      +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
+release     4bdcfc7   whole, --release    +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
+==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
 clocks. (2) means not globally routed yet; area includes the four macros
@@ -63,6 +64,10 @@ Records
 * ``signoff-06.rst``: the whole run of record of the closure, with the
   project's own checks (``signoff-06-report.txt``, ``own-check-cases.txt``,
   ``signoff.csv``).
+* ``integration-06.txt``: the Liberty-against-flat comparison of the
+  integration check on the build of signoff-06.
+* ``release-1.0.rst``: the release run, SIGNOFF PASS
+  (``release-1.0-report.txt``).
 
 The picture of the routed layout of signoff-06 is ``layout.png``, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
