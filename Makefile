@@ -13,6 +13,7 @@ PARAMETERS ?=
 # sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/func.sdc
+REGISTER_NAMES := constraints/registers.txt
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # kit
@@ -59,7 +60,7 @@ include scripts/clock.mk
 include scripts/sram.mk
 -include tools/mutants.mk
 
-.PHONY: synth equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
+.PHONY: synth register-names equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
 
 synth: $(SYNTH_NETLIST)
 
@@ -95,7 +96,7 @@ ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases scan-shi
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(PARAMETERS) $(SS_LIBERTY) $(MACRO_LIBERTY) $(KIT_LEF) $(KIT_RC) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+	$(call stamp,design.json $(RTL) $(SDC_FUNC) $(REGISTER_NAMES) $(SYNTH_SCRIPT) tools/tools.mk,$(PARAMETERS) $(SS_LIBERTY) $(MACRO_LIBERTY) $(KIT_LEF) $(KIT_RC) $(SYNTH_EFFORT) $(SYNTH_VERSION))
 
 $(BUILD)/equiv/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(RTL_COPY) $(SYNTH_NETLIST) $(EQUIV_SCRIPT) tools/tools.mk,$(PARAMETERS) $(EQUIV_VERSION))

@@ -67,10 +67,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ and NONSEQ transfers alike, so the bit that tells them apart is not read"
 
-[[retimed]]
-registers = ["u_interp.derot_term_im*", "u_interp.derot_term_re*", "u_interp.lane_angle*", "u_interp.lane_source*", "u_interp.slot_source*", "u_interp.stage_lower*", "u_interp.stage_upper*", "u_interp.stage_weight*"]
-reason = "the rtl check of run signoff-06 found no partner by name for these 798 interpolator register bits, which it named with the inner array dimensions run together (derot_term_im[0][58] against the netlist's derot_term_im[0][0][0]); synthesis keeps every one of them under its own name (build/synth/registers.tsv), and the equivalence proof of the synthesized netlist against the sources covers them"
-
 # hand-off views, committed under views/ and built again by make views
 [[rebuilt]]
 committed = "views/quemado_ce.lef"
