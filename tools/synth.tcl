@@ -1,4 +1,4 @@
-set options [dict merge [dict create parameters {} effort medium] [dict create {*}$argv]]
+set options [dict merge [dict create parameters {} effort medium arrays words registers {}] [dict create {*}$argv]]
 set out [dict get $options out]
 set top [dict get $options top]
 file mkdir $out
@@ -27,10 +27,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # sources
 set parameters [concat {*}[lmap parameter [dict get $options parameters] { list -parameter $parameter }]]
-read_rtl -top $top {*}$parameters {*}[dict get $options files]
+read_rtl -top $top -arrays [dict get $options arrays] {*}$parameters {*}[dict get $options files]
 
 # registers keep their names and polarity for the scan swap and the equivalence proof
-set_register_policy keep
+# a list names them as the sign-off check's reading of the sources does, with the rows of some arrays joined
+if {[dict get $options registers] ne {}} {
+    set_register_policy -like [dict get $options registers] keep
+} else {
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 

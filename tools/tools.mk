@@ -24,9 +24,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) $(SYNTH_SCRIPT) out $(@D) top $(TOP) threads $(THREADS) effort $(SYNTH_EFFORT) \
 	    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
 	    parameters "$(PARAMETERS)" files "$(RTL_COPY)" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
+	    arrays bits registers $(REGISTER_NAMES) \
 	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E '^(ERROR|Warning: \[SDC|Note: \[(FLOW-04|PROOF))' $(@D)/synth.log || true
+	! grep -E '^Warning: \[SEQ-014\]' $(@D)/synth.log || { echo "$(REGISTER_NAMES) is out of date: make register-names"; rm -f $@; exit 1; }
 	test -s $@
+
+# the register list, from a synthesis that names every register by element
+register-names:
+	rm -rf $(BUILD)/register_names
+	mkdir -p $(BUILD)/register_names
+	$(SYNTH) $(SYNTH_SCRIPT) out $(BUILD)/register_names top $(TOP) threads $(THREADS) effort $(SYNTH_EFFORT) \
+	    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
+	    parameters "$(PARAMETERS)" files "$(RTL)" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
+	    > $(BUILD)/register_names/synth.log 2>&1 || { tail -n 30 $(BUILD)/register_names/synth.log; exit 1; }
+	python3 scripts/register_names.py $(BUILD)/register_names/registers.tsv $(REGISTER_NAMES)
 
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs one below
