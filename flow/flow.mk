@@ -323,7 +323,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/12_f
 
 # the merge reads the LEFs by the full paths that it is given, since the layer map's own
 # paths count from the folder of the DEF, and a miss there only drops the vias with a warning
-$(FINAL_DIR)/$(DESIGN_NAME).gds: $(PLACE_DIR)/12_final.odb flow/merge_gds.py
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(PLACE_DIR)/12_final.odb flow/merge_gds.py flow/layout_reader.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $@.tmp > $(LOG_DIR)/merge_gds.log 2>&1 || \
 	    { tail -n 30 $(LOG_DIR)/merge_gds.log; exit 1; }
 	mv $@.tmp $@

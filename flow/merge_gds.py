@@ -3,27 +3,12 @@ import sys
 
 import klayout.db as db
 
-
-def setting(name):
-    return os.environ[name].replace("|", " ").split()
+from layout_reader import read_def, setting
 
 
 def main(def_file, gds_file):
-    technology = db.Technology()
-    technology.load(os.environ["LAYER_MAP"])
-    options = technology.load_layout_options
-    lefdef = options.lefdef_config
-    lefdef.lef_files = [os.path.abspath(path) for path in
-                        setting("TECH_LEF") + setting("SC_LEF") + setting("ADDITIONAL_LEFS")]
-    lefdef.read_lef_with_def = False
-    lefdef.paths_relative_to_cwd = True
-    # every macro is read as an empty cell of its own name; the kit's layouts fill the standard
-    # cells below, and the SRAM stays empty, a placeholder for its maker's layout
-    lefdef.macro_resolution_mode = 2
-    options.lefdef_config = lefdef
-
-    layout = db.Layout()
-    layout.read(def_file, options)
+    # every placed cell comes in empty, and the kit's layouts fill the standard cells below
+    layout = read_def(def_file)
     top = layout.top_cell()
     if top.name != os.environ["DESIGN_NAME"]:
         sys.exit(f"the DEF's top cell is {top.name}")

@@ -16,7 +16,10 @@ check-sram-spacing: $(SRAM_DEF)
 SRAM_CASES = \
     sram_wire_past_pin:spacing \
     sram_wire_into_obstruction:obstruction \
-    sram_wire_beside_pin:spacing
+    sram_wire_beside_pin:spacing \
+    sram_wire_off_corner:corner \
+    sram_wire_off_pin_corner:corner \
+    sram_wire_short_of_edge:edge
 
 check-sram-spacing-cases: $(SRAM_DEF)
 	@unlisted="$(filter-out $(foreach entry,$(SRAM_CASES),$(firstword $(subst :, ,$(entry)))),\

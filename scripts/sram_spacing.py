@@ -2,19 +2,42 @@ import os
 import re
 import sys
 from collections import defaultdict
+from dataclasses import dataclass, field
+from typing import NamedTuple
 
 import klayout.db as db
 
+# the DEF reader, shared with the GDS merge, lives in flow/
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow"))
+from layout_reader import read_def, setting
+
 ZONE_UM = 1.0
+REACH_UM = 0.25
 SHOWN = 10
 
 
-def setting(name):
-    return os.environ[name].replace("|", " ").split()
+@dataclass
+class Rules:
+    horizontal: bool
+    side: float
+    line_end: float
+    end_of_line: float
+    corner: float
+    corner_source: str
+    runs: list = field(default_factory=list)
+    widths: list = field(default_factory=list)
+
+    def wide(self, width, run):
+        """Spacing that the layer's width table asks next to a shape of this width over this run (um)."""
+        if not self.widths:
+            return self.side
+        row = [spacings for threshold, spacings in self.widths if width > threshold or threshold == 0][-1]
+        return [spacing for threshold, spacing in zip(self.runs, row) if run > threshold or threshold == 0][-1]
 
 
-def technology_spacing(path, layers):
-    text = open(path).read()
+def technology_rules(path, layers):
+    # the kit's LEF keeps retired rules in comments
+    text = re.sub(r"#.*", "", open(path).read())
     rules = {}
     for name in layers:
         block = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}\s*$", text, re.M | re.S)
@@ -23,9 +46,32 @@ def technology_spacing(path, layers):
         body = block.group(1)
         side = float(re.search(r"^\s*SPACING ([\d.]+)\s*;", body, re.M).group(1))
         end = re.search(r"ENDTOEND ([\d.]+)", body)
+        end_of_line = re.search(r"SPACING ([\d.]+) ENDOFLINE", body)
         horizontal = re.search(r"DIRECTION (\w+)", body).group(1) == "HORIZONTAL"
-        rules[name] = (float(end.group(1)) if end else side, side, horizontal)
-    return rules
+
+        # the largest spacing of a convex corner rule, whatever the width it names
+        corner = re.search(r"CORNERSPACING\s+CONVEXCORNER([^;]*);", body)
+        if corner:
+            corner_spacing = max(map(float, re.findall(r"SPACING ([\d.]+)", corner.group(1))))
+            corner_source = "LEF58_CORNERSPACING CONVEXCORNER"
+            # the check holds every corner pair to the spacing, the stricter reading
+            if "CORNERONLY" in corner.group(1):
+                corner_source += " without its CORNERONLY condition"
+        else:
+            corner_spacing, corner_source = side, "no corner rule, so SPACING"
+
+        rule = Rules(horizontal, side, float(end.group(1)) if end else side,
+                     float(end_of_line.group(1)) if end_of_line else side, corner_spacing, corner_source)
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if table:
+            rows = table.group(1).split("WIDTH")
+            rule.runs = [float(value) for value in rows[0].split()]
+            for row in rows[1:]:
+                values = [float(value) for value in row.split()]
+                rule.widths.append((values[0], values[1:]))
+        rules[name] = rule
+    obstruction = re.search(r"^\s*USEMINSPACING OBS (ON|OFF)", text, re.M)
+    return rules, obstruction.group(1) if obstruction else None
 
 
 def macro_abstract(path, master):
@@ -90,26 +136,6 @@ def pin_nets(def_file, instances):
     return nets
 
 
-def read_routing(def_file):
-    technology = db.Technology()
-    technology.load(os.environ["LAYER_MAP"])
-    options = technology.load_layout_options
-    lefdef = options.lefdef_config
-    lefdef.lef_files = [os.path.abspath(path) for path in
-                        setting("TECH_LEF") + setting("SC_LEF") + setting("ADDITIONAL_LEFS")]
-    lefdef.read_lef_with_def = False
-    lefdef.paths_relative_to_cwd = True
-    lefdef.dbu = 0.001
-    # every macro stays an empty cell, so that only the routing carries shapes
-    lefdef.macro_resolution_mode = 2
-    lefdef.produce_net_names = True
-    lefdef.net_property_name = 1
-    options.lefdef_config = lefdef
-    layout = db.Layout()
-    layout.read(def_file, options)
-    return layout
-
-
 def wires_near(layout, top, zone, metals, masters):
     # a via carries no net in the DEF reader, so it takes the net of the wires that it joins
     found = {name: defaultdict(db.Region) for name in metals}
@@ -135,15 +161,75 @@ def wires_near(layout, top, zone, metals, masters):
     return {name: {net: region.merged() for net, region in nets.items()} for name, nets in found.items()}
 
 
-def too_close(mine, theirs, line_end, side, horizontal, dbu):
-    near = []
-    limit = round(max(line_end, side) / dbu)
-    for pair in mine.separation_check(theirs, limit, metrics=db.Region.Projection).each():
-        across_x = pair.first.dx() == 0
-        allowed = line_end if across_x == horizontal else side
-        if pair.distance() < round(allowed / dbu):
-            near.append(pair)
-    return near
+def span(edge, vertical):
+    ends = (edge.p1.y, edge.p2.y) if vertical else (edge.p1.x, edge.p2.x)
+    return min(ends), max(ends)
+
+
+class Gap(NamedTuple):
+    kind: str
+    distance: int
+    run: int
+    pair: db.EdgePair
+    near: list
+    where: object
+
+
+def facing(mine, theirs, reach, through=None):
+    """Facing edge pairs closer than reach (dbu). A gap of kind "x" or "y" runs straight across
+    a common run in that direction, and one of kind "corner" joins two corners. Its near points
+    lie on mine, and where it lies is the same seen from either side."""
+    found, corners = [], set()
+    pairs = mine.separation_check(theirs, reach, metrics=db.Region.Euclidian,
+                                  zero_distance_mode=db.Region.IncludeZeroDistanceWhenOverlapping)
+    for pair in pairs.each():
+        first, second = pair.first, pair.second
+        vertical = first.dx() == 0
+        if vertical != (second.dx() == 0):
+            continue
+        (low, high), (other_low, other_high) = span(first, vertical), span(second, vertical)
+        run = min(high, other_high) - max(low, other_low)
+
+        # straight across the common run
+        if run > 0:
+            near, far = sorted((first.p1.x, second.p1.x) if vertical else (first.p1.y, second.p1.y))
+            start = max(low, other_low)
+            box = db.Box(near, start, far, start + run) if vertical else db.Box(start, near, start + run, far)
+            if through is None or through.overlapping(db.Region(box)).is_empty():
+                ends = (start, start + run)
+                points = [db.Point(first.p1.x, end) if vertical else db.Point(end, first.p1.y) for end in ends]
+                found.append(Gap("x" if vertical else "y", pair.distance(), run, pair, points, box))
+            continue
+
+        # corner to corner, where both edge pairs of one corner give the same two points
+        ends = (high, other_low) if high <= other_low else (low, other_high)
+        if vertical:
+            points = (db.Point(first.p1.x, ends[0]), db.Point(second.p1.x, ends[1]))
+        else:
+            points = (db.Point(ends[0], first.p1.y), db.Point(ends[1], second.p1.y))
+        if points in corners:
+            continue
+        corners.add(points)
+        if through is None or db.Edges([db.Edge(*points)]).inside_part(through).is_empty():
+            found.append(Gap("corner", pair.distance(), 0, pair, points[:1], frozenset(points)))
+    return found
+
+
+def direction(kind, rule):
+    return "line end" if (kind == "x") == rule.horizontal else "across"
+
+
+def pin_bound(kind, rule):
+    if kind == "corner":
+        return rule.corner
+    return rule.line_end if direction(kind, rule) == "line end" else rule.side
+
+
+def edge_bound(kind, run, rule, width):
+    if kind == "corner":
+        return rule.corner
+    along = rule.end_of_line if direction(kind, rule) == "line end" else rule.side
+    return max(along, rule.wide(width, run))
 
 
 def main(def_file):
@@ -153,13 +239,30 @@ def main(def_file):
         raise ValueError(f"no LEF among ADDITIONAL_LEFS holds {master}")
     pins, obstructions, supplies, size = macro_abstract(macro_lef, master)
     abstract_layers = sorted({layer for shapes in pins.values() for layer, _ in shapes} | {layer for layer, _ in obstructions})
-    rules = technology_spacing(setting("TECH_LEF")[0], abstract_layers)
-    for name in abstract_layers:
-        line_end, side, horizontal = rules[name]
-        across = "horizontal" if horizontal else "vertical"
-        print(f"INFO {name}: {line_end * 1000:.0f} nm {across} (line end), {side * 1000:.0f} nm across the tracks")
+    rules, obstruction_spacing = technology_rules(setting("TECH_LEF")[0], abstract_layers)
 
-    layout = read_routing(def_file)
+    # an obstruction counts at its own width unless the LEF asks for minimum spacing
+    obstruction_widths = {}
+    for name in abstract_layers:
+        boxes = [box for level, box in obstructions if level == name]
+        obstruction_widths[name] = 0.0 if obstruction_spacing == "ON" else max((min(box.width(), box.height()) for box in boxes), default=0.0)
+    stated = f"USEMINSPACING OBS {obstruction_spacing}" if obstruction_spacing else "no USEMINSPACING OBS"
+
+    # rules
+    for name in abstract_layers:
+        rule = rules[name]
+        across = "horizontal" if rule.horizontal else "vertical"
+        print(f"INFO {name} pins: {rule.line_end * 1000:.0f} nm {across} (line end, ENDTOEND), "
+              f"{rule.side * 1000:.0f} nm across the tracks (SPACING), "
+              f"{rule.corner * 1000:.0f} nm corner to corner ({rule.corner_source})")
+        wide = rule.wide(obstruction_widths[name], size[1])
+        print(f"INFO {name} obstruction ({stated}, {obstruction_widths[name]:.3f} um wide): "
+              f"{wide * 1000:.0f} nm along a common run ({'SPACINGTABLE' if rule.widths else 'SPACING'}), "
+              f"at least {rule.end_of_line * 1000:.0f} nm from a line end (ENDOFLINE) "
+              f"and {rule.side * 1000:.0f} nm across the tracks (SPACING), "
+              f"{rule.corner * 1000:.0f} nm corner to corner ({rule.corner_source})")
+
+    layout = read_def(def_file, dbu=0.001, net_property_name=1)
     top = layout.top_cell()
     dbu = layout.dbu
     metals = {}
@@ -175,8 +278,10 @@ def main(def_file):
         raise ValueError(f"the DEF places no {master}")
     names = [instance.property(1) for instance in macros]
     nets = pin_nets(def_file, set(names))
+    reach = round(REACH_UM / dbu)
 
     faults = 0
+    closest = {}
     for name, instance in sorted(zip(names, macros)):
         place = instance.dcplx_trans
         outline = place * db.DBox(0, 0, *size)
@@ -184,7 +289,7 @@ def main(def_file):
         wires = wires_near(layout, top, zone, metals, masters)
         reached = set()
         for layer in abstract_layers:
-            line_end, side, horizontal = rules[layer]
+            rule = rules[layer]
             abstract = defaultdict(db.Region)
             for pin, shapes in pins.items():
                 net = nets.get((name, pin), f"{name}/{pin} (unconnected)")
@@ -195,7 +300,10 @@ def main(def_file):
             for level, box in obstructions:
                 if level == layer:
                     blocked.insert((place * box).to_itype(dbu))
-            problems, own = [], 0
+
+            # a supply strap and a signal pin see the same gap of the abstract, so it is kept once
+            problems, own = [], defaultdict(set)
+            nearest = {}
             for net, metal in wires[layer].items():
                 under = abstract.get(net, db.Region())
                 others = db.Region()
@@ -208,12 +316,40 @@ def main(def_file):
                 outside = metal - under
                 for shape in outside.interacting(others).each():
                     problems.append(f"short: {net} touches another net's pin at {shape.bbox().to_dtype(dbu)}")
-                for pair in too_close(outside, others, line_end, side, horizontal, dbu):
-                    problems.append(f"spacing: {net} is {pair.distance() * dbu * 1000:.0f} nm from another net's pin "
-                                    f"at {pair.bbox().to_dtype(dbu)}")
-                own += len(too_close(metal & under, others, line_end, side, horizontal, dbu))
+
+                # other nets' pins, from the wire and the own pins that it touches as one conductor
+                touched = under.interacting(metal)
+                pin_boxes = [polygon.bbox() for polygon in touched.each()]
+                for kind, distance, run, pair, near, where in facing((metal + touched).merged(), others, reach):
+                    bound = pin_bound(kind, rule)
+                    if any(all(box.contains(point) for point in near) for box in pin_boxes):
+                        if distance < round(bound / dbu):
+                            own[kind == "corner"].add(where)
+                        continue
+                    if kind == "corner":
+                        measure, label, whom = "pin corner", "corner", "corner to corner from another net's pin"
+                    else:
+                        measure, label, whom = "pin " + direction(kind, rule), "spacing", "from another net's pin"
+                    nearest[measure] = min(nearest.get(measure, distance), distance)
+                    if distance < round(bound / dbu):
+                        problems.append(f"{label}: {net} is {distance * dbu * 1000:.0f} nm {whom} "
+                                        f"at {pair.bbox().to_dtype(dbu)}, against {bound * 1000:.0f} nm")
+
+                # the obstruction
                 for shape in ((metal & blocked) - under).each():
                     problems.append(f"obstruction: {net} enters it at {shape.bbox().to_dtype(dbu)}")
+                # the own pins are the way in, and every other pin is part of the obstruction
+                for kind, distance, run, pair, _, _ in facing(metal - blocked, blocked - under, reach, under):
+                    if kind == "corner":
+                        measure, label, whom = "obstruction corner", "corner", "corner to corner from the obstruction"
+                    else:
+                        measure, label, whom = "obstruction edge", "edge", "from the obstruction's edge"
+                    nearest[measure] = min(nearest.get(measure, distance), distance)
+                    bound = edge_bound(kind, run * dbu, rule, obstruction_widths[layer])
+                    if distance < round(bound / dbu):
+                        problems.append(f"{label}: {net} is {distance * dbu * 1000:.0f} nm {whom} "
+                                        f"at {pair.bbox().to_dtype(dbu)}, against {bound * 1000:.0f} nm")
+
             shapes = sum(region.count() for region in wires[layer].values())
             if problems:
                 faults += len(problems)
@@ -222,9 +358,17 @@ def main(def_file):
                     print(f"FAIL {name} {layer} {problem}")
             else:
                 print(f"PASS {name} {layer}: {shapes} wire shapes near the macro, none too close to another net's pin "
-                      f"and none inside the obstruction")
-            if own:
-                print(f"INFO {name} {layer}: {own} gaps inside a pin of the wire's own net repeat the abstract's own pin-to-strap gap")
+                      f"or to the obstruction, and none inside the obstruction")
+            if nearest:
+                figures = ", ".join(f"{measure} {distance * dbu * 1000:.0f} nm" for measure, distance in sorted(nearest.items()))
+                print(f"INFO {name} {layer} closest: {figures}")
+            for measure, distance in nearest.items():
+                if distance < closest.get((layer, measure), (reach + 1,))[0]:
+                    closest[layer, measure] = (distance, name)
+            if own[False]:
+                print(f"INFO {name} {layer}: {len(own[False])} gaps inside a pin of the wire's own net repeat the abstract's own pin-to-strap gap")
+            if own[True]:
+                print(f"INFO {name} {layer}: {len(own[True])} corner gaps inside a pin of the wire's own net repeat the abstract's own pin-to-strap corners")
         connected = {pin for pin in pins if (name, pin) in nets and pins[pin]} - supplies
         if connected - reached:
             faults += 1
@@ -232,6 +376,11 @@ def main(def_file):
             print(f"FAIL {name} pins: no wire reaches {len(missing)} connected signal pins, such as {' '.join(missing[:5])}")
         else:
             print(f"PASS {name} pins: wires reach all {len(connected)} connected signal pins")
+
+    # closest gaps over every SRAM
+    for (layer, measure), (distance, name) in sorted(closest.items()):
+        print(f"INFO closest {layer} {measure}: {distance * dbu * 1000:.0f} nm at {name}")
+    print(f"INFO gaps over {REACH_UM * 1000:.0f} nm are not measured")
 
     if faults:
         print(f"sram spacing check: {faults} fault{'s' * (faults > 1)}")
