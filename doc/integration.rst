@@ -30,9 +30,10 @@ view                        committed  made from the routed database by
 ``quemado_ce_ss.lib``,      yes        ``write_timing_model`` on that corner's
 ``quemado_ce_ff.lib``                  SPEF, from the functional constraints
                                        without ``set_driving_cell``
-``quemado_ce_func.sdc``,    yes        the constraints of each mode with the mean
-``quemado_ce_shift.sdc``               clock arrival at SS as numbers; the
-                                       ``_ff`` files carry the FF arrivals
+``quemado_ce_func.sdc``,    yes        the constraints of each mode with the
+``quemado_ce_shift.sdc``               sign-off's mean clock arrival at SS as
+                                       numbers; the ``_ff`` files carry the FF
+                                       arrivals
 ``quemado_ce_pins.csv``     yes        the east and west pins: edge, rank, port,
                                        direction, layer and center
 ==========================  =========  ===========================================
@@ -41,9 +42,130 @@ The kit has one extraction rule set, so the slow and fast SPEF files carry the
 same resistance and capacitance, and the corners differ in their cell delays
 only. The timing models leave out the driving cell of the constraints, which
 would otherwise be counted into every arc. The SDC views source nothing that
-is installed. Each port budget line gives the mean clock arrival of the
-routed block as a number beside the budget of ``constraints/``, and a comment
-names the arrivals at both corners.
+is installed.
+
+Clock arrival in the SDC views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port budget line of an SDC view gives the mean clock arrival at the
+block's registers as a number beside the budget of ``constraints/``. The number
+is the one that the sign-off's port budgets count from. ``make views`` extracts
+the final DEF again with the open extractor and the kit's via resistance, as
+the sign-off does, and runs the arrival procedure that the constraints source,
+in the open timer, on those parasitics with the functional constraints, their
+derates and their driving cells. The result equals the sign-off's own figure,
+so the top's budgets and the block's agree. A comment in each SDC view gives
+the flow's own figure beside it.
+
+Both figures are taken midway between the early and the late arrival of the
+rising edge at each register's clock pin, at one corner, with the 5% derates
+and the ``BUFx2_ASAP7_75t_R`` driver on the clock port. They differ in the
+parasitics and, very slightly, in the sinks:
+
+==============  ======================================  ======================================
+                sign-off (SDC views)                    own (comment, ``make clock-tree``)
+==============  ======================================  ======================================
+sinks           6,926 core_clk and 795 fabric_clk       6,926 core_clk and 794 fabric_clk
+                registers, the scan lockup latch        flip-flops; the view session also
+                included; no SRAM and no clock gate     counts the four SRAM clock pins
+parasitics      the sign-off's extraction of the final  the flow's extraction, as in the SPEF
+                DEF (open extractor)                    views
+core_clk SS     284.7 ps                                277.5 ps
+core_clk FF     177.0 ps                                171.1 ps
+fabric_clk SS   197.1 ps                                192.7 ps
+fabric_clk FF   120.3 ps                                116.2 ps
+==============  ======================================  ======================================
+
+The parasitics make the difference. The open extractor couples the clock nets
+more than the flow's extraction (933,311 coupling capacitors against 459,265 on
+the whole block), and gives the first three nets of the core_clk tree 5 to 14%
+more capacitance.
+Measured by the router's timer on the sign-off's SPEF, the mean of core_clk at
+SS is 284.8 ps, and on the flow's SPEF 277.5 ps. The four SRAM clock pins add
+0.03 ps of that, and the two timers read the same pins within 0.2 ps.
+
+The shift views carry the functional arrival. With ``scan_en`` held at 1, the
+kit's clock gate passes no rising edge in the open timer, so a shift-mode
+measurement there loses the 3,981 core_clk registers behind the gates (2,945
+sinks remain). The sign-off times them, and its shift-mode means equal its
+functional ones within 0.01 ps, because the tree is the same.
+
+The Liberty models and the SPEF views stay on the flow's extraction. Their
+clock tree paths therefore read the core_clk tree about 7 ps earlier at SS
+(6 ps at FF) than the arrival in the SDC views, and flat timing of the top on
+the SPEF views does the same.
+
+Minimum period of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``minimum_period`` of each clock in a model is the period less the worst
+setup slack, in the model's own session, of the paths that start and end at
+registers of that clock inside the block. Paths from an input or to an output
+are left out, because the model gives them to the top as arcs, and the top
+times them against its own registers. Crossings between the clocks are left
+out too. The slack keeps the
+5% derates, the 10% SRAM derates and the 28 ps setup uncertainty, so the
+figure contains them. The model's constraints have no driving cell, but that
+cell lies on the part of the tree that launch and capture share, and the
+removal of reconvergence pessimism gives it back: the model's session reads
+the same register slacks with the driver and without it.
+
+=======  ========  ===============================  ===============================  ==============================
+corner   model     set in the model by              sign-off, worst register path    sign-off, worst core_clk path
+=======  ========  ===============================  ===============================  ==============================
+SS       907.0 ps  ``derot_term_im[0][0][23]``,     893.0 ps, ``rerot_sum_re[17]``   the same
+                   34.0 ps of slack
+FF       525.4 ps  ``u_correlator.power[0][32]``,   523.1 ps, ``rerot_sum_re[17]``   630.9 ps, ``offset_valid``
+                   415.6 ps of slack                                                 output
+=======  ========  ===============================  ===============================  ==============================
+
+At FF the worst core_clk path of run signoff-06 (310.1 ps of slack) runs from
+the core reset synchronizer (``u_reset_sync``) to the ``offset_valid`` output,
+with 376 ps of the period outside the block. It does not bound the block's
+period, since the model carries it as the clock-to-output arc of
+``offset_valid``. The worst register path there needs 523.1 ps, so the model's
+525.4 ps promises nothing that the block does not meet.
+
+At SS the model asks 14 ps more than the sign-off. About half of that is the
+parasitics: on the sign-off's SPEF the router's timer reads 900.2 ps. The rest
+is the router's timer against the sign-off's, which differ by up to 10 ps on
+the same path and parasitics (``u_correlator.power[0][32]``: 40.8 ps of slack
+against 50.6 ps). Both models err on the safe side and are left as they are.
+
+Crossings
+~~~~~~~~~
+
+The core_clk and fabric_clk crossings are bounded by ``set_max_delay
+-ignore_clock_latency`` from one clock to the other. Those paths lie between
+the registers of ``u_config_sync`` and ``u_status_sync`` inside the block, and
+no model arc carries them. A port arc would cross only where the clock of a
+port's delay differs from the clock of the registers behind the port. In
+functional mode every port stays in its own domain except ``scan_in[0]``:
+
+=============================================  ==========  ===============================
+ports                                          delay on    registers behind the port
+=============================================  ==========  ===============================
+``ahb_*``, in and out                          fabric_clk  fabric_clk
+``fft_*``, ``eq_*``, ``offset_*``              core_clk    core_clk (``offset_value[3:0]``
+                                                           are constant)
+``core_rst_n``                                 core_clk    core_clk, the synchronizer
+``scan_in[1]`` to ``scan_in[7]``               core_clk    core_clk, scan data pins
+``scan_in[0]``                                 core_clk    fabric_clk, the scan data pin of
+                                                           ``u_registers.coef[15]``
+``scan_en``, ``test_mode``, ``scan_out``       none        none (constant in this mode)
+=============================================  ==========  ===============================
+
+Chain 0 begins in the fabric domain, so the bound from core_clk to fabric_clk
+applies to ``scan_in[0]``, beside the bound of one core period on ``scan_in``
+itself. The models carry that path as a setup arc of ``scan_in[0]`` against
+fabric_clk, and give it no hold arc, as the constraints remove hold from
+``scan_in``. A Liberty arc cannot carry the exception itself, so the top must
+bound ``scan_in[0]`` in functional mode as the block does, or hold it still
+there. The model writer warns that it leaves out exceptions given with
+``-to``; apart from this path, none of those exceptions reaches a port.
+
+Integration check
+~~~~~~~~~~~~~~~~~
 
 The project's integration check (``make check-integration``) holds the LEF and
 the timing models to the routed block. The LEF's outline must equal the die,
@@ -166,6 +288,34 @@ abstract's pins and straps are not drawn in the GDS, because they are not the
 SRAM's real layout: in the abstract, 23 of the 92 signal pins lie 24 nm from a
 supply strap, against the 40 nm that the deck asks for, which drawing the
 abstract turned into 30 DRC markers. The sign-off DRC takes the empty cell as a
-black box and draws its LEF pins itself. The spacing of the block's own wires
-to the SRAM's pins and straps, and any wire inside its obstruction, is checked
-against the abstract by ``make check-sram-spacing``.
+black box and draws its LEF pins itself.
+
+The block's wires next to each bank are checked against the abstract by
+``make check-sram-spacing``. A wire must not enter the obstruction outside its
+own pin, and it must keep the spacing of the technology LEF to the pins and
+straps of other nets and to the edge of the obstruction. A gap is measured
+straight across where the two shapes share a run, and from corner to corner
+(Euclidean) where they do not. The pins lie on M4, and the obstruction covers
+the whole bank on M1 to M4.
+
+=============================  =================================  ======  ======  ======
+gap                            rule of the technology LEF         M1      M2, M3  M4
+=============================  =================================  ======  ======  ======
+to a pin, across the tracks    ``SPACING``                                        24 nm
+to a pin, from a line end      ``ENDTOEND`` of ``LEF58_SPACING``                  40 nm
+to the obstruction's edge      ``SPACINGTABLE`` at the            18 nm   18 nm   72 nm
+                               obstruction's width, else
+                               ``SPACING``
+corner to corner, to a pin or  ``LEF58_CORNERSPACING``            18 nm   20 nm   40 nm
+to the obstruction             ``CONVEXCORNER``
+=============================  =================================  ======  ======  ======
+
+The technology LEF sets ``USEMINSPACING OBS OFF``, so the obstruction counts at
+its full width of 20.33 um and takes the wide-metal row of the M4 spacing table.
+The ``ENDOFLINE`` spacing (24 nm on M4, 18 nm below) is a floor for a line end
+that faces the edge. The corner rule is applied to every corner pair, without
+its ``CORNERONLY`` condition, and a layer that states no corner rule would use
+its ``SPACING`` as the bound. A wire and the own pin that it reaches are
+measured as one conductor. The gaps that start on the pin itself belong to the
+abstract (23 pins lie 24 nm from a strap, and 24 pin corners are closer than
+40 nm to a strap corner) and are reported without counting as faults.

@@ -21,7 +21,7 @@ views-commit: $(VIEWS_COMMITTED)
 
 define run_view
 @mkdir -p $(VIEWS_WORK)
-VIEWS_DIR=$(VIEWS_DIR) $(3) $(PNR) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || \
+NUM_CORES=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) $(3) $(PNR) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || \
     { tail -n 30 $(VIEWS_WORK)/$(2).log; exit 1; }
 endef
 
@@ -35,8 +35,38 @@ $(VIEW_STEM)_%.spef $(VIEWS_WORK)/arrival_%.txt: $(VIEWS_WORK)/extract_%.sha256
 	$(call run_view,flow/views_extract.tcl,extract_$*,VIEW_CORNER=$*)
 	grep '^mean arrival' $(VIEWS_WORK)/extract_$*.log
 
+# parasitics and mean clock arrivals as the sign-off reads them
+# The sign-off extracts the final DEF again with the open extractor, which couples the clock
+# nets more than the flow's extraction, and counts the port budgets from the mean arrival on
+# those parasitics. The constraint views take their arrivals from the same extraction and the
+# same arrival procedure, in the open timer.
+VIEW_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+SIGNOFF_SPEF := $(VIEWS_WORK)/signoff.spef
+OPEN_TIMER = openroad -no_splash -threads $(THREADS) -exit
+
+define run_open_view
+@mkdir -p $(VIEWS_WORK)
+NUM_CORES=$(THREADS) VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(SIGNOFF_SPEF) $(2) $(OPEN_TIMER) flow/views_arrival.tcl \
+    > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(1).log; exit 1; }
+endef
+
+$(VIEWS_WORK)/signoff_extract.sha256: $(VIEW_DEF) FORCE
+	$(call stamp,$(VIEW_DEF) flow/views_arrival.tcl flow/common.tcl flow/flow.mk,openroad $(LIB_FILES) $(RCX_RULES) $(SET_RC_TCL))
+
+$(SIGNOFF_SPEF): $(VIEWS_WORK)/signoff_extract.sha256
+	$(call run_open_view,signoff_extract,VIEW_CORNER=ss VIEW_STEP=extract)
+
+SIGNOFF_ARRIVAL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/signoff_arrival_$(corner).sha256)
+
+$(SIGNOFF_ARRIVAL_STAMPS): $(VIEWS_WORK)/signoff_arrival_%.sha256: $(SIGNOFF_SPEF) FORCE
+	$(call stamp,$(SIGNOFF_SPEF) $(SDC_FILE) flow/views_arrival.tcl flow/common.tcl flow/flow.mk,openroad $* $(LIB_FILES) $(FAST_LIB_FILES))
+
+$(VIEWS_WORK)/signoff_arrival_%.txt: $(VIEWS_WORK)/signoff_arrival_%.sha256
+	$(call run_open_view,signoff_arrival_$*,VIEW_CORNER=$* VIEW_STEP=arrival VIEW_ARRIVAL_FILE=$@)
+	grep '^sign-off arrival' $(VIEWS_WORK)/signoff_arrival_$*.log
+
 # constraints with the arrivals as numbers
-VIEW_ARRIVALS := $(VIEWS_WORK)/arrival_ss.txt $(VIEWS_WORK)/arrival_ff.txt
+VIEW_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt $(VIEWS_WORK)/signoff_arrival_$(corner).txt)
 write_view_sdc = tclsh flow/views_sdc.tcl $(1) $(2) $(3) $(VIEWS_WORK) $@
 
 $(VIEW_STEM)_func.sdc: $(SDC_FILE) $(VIEW_ARRIVALS) flow/views_sdc.tcl

@@ -1,8 +1,8 @@
 lassign $argv source_sdc mode corner work_dir output
 
-proc read_arrivals {work_dir corner} {
+proc read_arrivals {file} {
   set arrivals {}
-  set handle [open $work_dir/arrival_$corner.txt]
+  set handle [open $file]
   foreach line [split [string trim [read $handle]] \n] {
     lassign $line mode clock mean
     dict set arrivals $mode $clock $mean
@@ -12,7 +12,14 @@ proc read_arrivals {work_dir corner} {
   return $arrivals
 }
 
-set arrivals [dict create ss [read_arrivals $work_dir ss] ff [read_arrivals $work_dir ff]]
+# the budgets count from the sign-off's functional arrivals in either mode, and the flow's own
+# stand beside them
+set arrivals {}
+set own {}
+foreach view_corner {ss ff} {
+  dict set arrivals $view_corner [read_arrivals $work_dir/signoff_arrival_$view_corner.txt]
+  dict set own $view_corner [read_arrivals $work_dir/arrival_$view_corner.txt]
+}
 
 set handle [open $source_sdc]
 set lines [split [string trimright [read $handle]] \n]
@@ -32,13 +39,17 @@ foreach line $lines {
     while {[llength $out] > 0 && [string match "#*" [lindex $out end]]} {
       set out [lrange $out 0 end-1]
     }
-    lappend out "# port budgets count from the mean clock arrival at the registers of the routed block"
-    lappend out "# mean arrival in ps, mode $mode:"
-    foreach clock [dict keys [dict get $arrivals $corner $mode]] {
-      lappend out [format "#   %-10s  ss %6.1f  ff %6.1f" $clock \
-        [dict get $arrivals ss $mode $clock] [dict get $arrivals ff $mode $clock]]
+    lappend out "# port budgets count from the mean clock arrival at the registers of the routed block,"
+    lappend out "# as the sign-off measures it in functional mode on its own extraction (own: the flow's"
+    lappend out "# extraction, mode $mode)"
+    lappend out "# mean arrival in ps:"
+    lappend out [format "#   %-10s  %8s  %8s  %8s  %8s" clock "ss" "ss own" "ff" "ff own"]
+    foreach clock [dict keys [dict get $arrivals $corner func]] {
+      lappend out [format "#   %-10s  %8.1f  %8.1f  %8.1f  %8.1f" $clock \
+        [dict get $arrivals ss func $clock] [dict get $own ss $mode $clock] \
+        [dict get $arrivals ff func $clock] [dict get $own ff $mode $clock]]
     }
-    lappend out "# this file uses the $corner arrivals"
+    lappend out "# this file uses the $corner arrivals of the sign-off"
     continue
   }
   if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival} $line]} {
@@ -49,7 +60,7 @@ foreach line $lines {
   if {[regexp {^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)\s+(.*)$} $line \
       -> command direction name side budget targets]} {
     set clock [dict get $clock_of $name]
-    set mean [dict get $arrivals $corner $mode $clock]
+    set mean [dict get $arrivals $corner func $clock]
     set sign [expr {$direction eq "input" ? "+" : "-"}]
     set line "$command -clock $clock $side \[expr {$budget $sign $mean}\] $targets"
   }
