@@ -242,6 +242,18 @@ package ce_model_pkg;
     int       window_im[PILOTS + 5];
     int       window_run[PILOTS + 5];
 
+    // run state that one request can change, kept by save_run
+    bit       saved_open;
+    int       saved_channel;
+    int       saved_q;
+    int       saved_center;
+    bit [1:0] saved_epoch;
+    int       saved_id;
+    bit       saved_jumped;
+    int       saved_re[6];
+    int       saved_im[6];
+    int       saved_run[6];
+
     // full-circle twiddles
     int       cos_table[512];
     int       sin_table[512];
@@ -547,6 +559,37 @@ package ce_model_pkg;
         window_im[p + 2] = int'(sat(rnd(y, 11), 18));
       end
       window_run[p + 2] = run_id;
+    endfunction
+
+    // window entries q to q + 5 hold positions q - 2 to q + 3
+    function void save_run(int q);
+      saved_open = run_open;
+      saved_channel = run_channel;
+      saved_q = run_q;
+      saved_center = run_center;
+      saved_epoch = run_epoch;
+      saved_id = run_id;
+      saved_jumped = jumped;
+      for (int j = 0; j < 6; j++) begin
+        saved_re[j] = window_re[q + j];
+        saved_im[j] = window_im[q + j];
+        saved_run[j] = window_run[q + j];
+      end
+    endfunction
+
+    function void restore_run(int q);
+      run_open = saved_open;
+      run_channel = saved_channel;
+      run_q = saved_q;
+      run_center = saved_center;
+      run_epoch = saved_epoch;
+      run_id = saved_id;
+      jumped = saved_jumped;
+      for (int j = 0; j < 6; j++) begin
+        window_re[q + j] = saved_re[j];
+        window_im[q + j] = saved_im[j];
+        window_run[q + j] = saved_run[j];
+      end
     endfunction
 
     function void request(int ch, int k, output logic signed [15:0] est_re,

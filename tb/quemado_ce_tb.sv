@@ -500,52 +500,6 @@ module quemado_ce_tb;
     return 0;
   endfunction
 
-  // interpolator run state that one request can change
-  typedef struct {
-    bit run_open;
-    int run_channel;
-    int run_q;
-    int run_center;
-    bit [1:0] run_epoch;
-    int run_id;
-    bit jumped;
-    int re[6];
-    int im[6];
-    int run[6];
-  } run_state_t;
-
-  function automatic run_state_t save_run(ce_model target, int q);
-    run_state_t state;
-    state.run_open = target.run_open;
-    state.run_channel = target.run_channel;
-    state.run_q = target.run_q;
-    state.run_center = target.run_center;
-    state.run_epoch = target.run_epoch;
-    state.run_id = target.run_id;
-    state.jumped = target.jumped;
-    for (int j = 0; j < 6; j++) begin
-      state.re[j] = target.window_re[q + j];
-      state.im[j] = target.window_im[q + j];
-      state.run[j] = target.window_run[q + j];
-    end
-    return state;
-  endfunction
-
-  function automatic void restore_run(ce_model target, int q, run_state_t state);
-    target.run_open = state.run_open;
-    target.run_channel = state.run_channel;
-    target.run_q = state.run_q;
-    target.run_center = state.run_center;
-    target.run_epoch = state.run_epoch;
-    target.run_id = state.run_id;
-    target.jumped = state.jumped;
-    for (int j = 0; j < 6; j++) begin
-      target.window_re[q + j] = state.re[j];
-      target.window_im[q + j] = state.im[j];
-      target.window_run[q + j] = state.run[j];
-    end
-  endfunction
-
   function automatic bit continues_run(ce_model target, int ch, int k);
     return target.run_open && target.run_channel == ch && (k / 3 == target.run_q || k / 3 == target.run_q + 1);
   endfunction
@@ -553,17 +507,16 @@ module quemado_ce_tb;
   // window entries of the open run that the current banks would fill differently
   function automatic bit [5:0] stale_entries(ce_model target, int q);
     bit [5:0] stale;
-    run_state_t state;
     stale = '0;
-    state = save_run(target, q);
+    target.save_run(q);
     for (int j = 0; j < 6; j++) begin
       if (target.window_run[q + j] != target.run_id)
         continue;
       target.fetch(q - 2 + j);
-      if (target.window_re[q + j] != state.re[j] || target.window_im[q + j] != state.im[j])
+      if (target.window_re[q + j] != target.saved_re[j] || target.window_im[q + j] != target.saved_im[j])
         stale[j] = 1;
     end
-    restore_run(target, q, state);
+    target.restore_run(q);
     return stale;
   endfunction
 
@@ -575,7 +528,7 @@ module quemado_ce_tb;
 
   // estimate against the model. An event inside its visibility window may or may not be seen, and a
   // pilot that an earlier request of the run fetched inside that window may hold either word.
-  function automatic void judge(request_t rq, bit seen, logic [15:0] seen_re, logic [15:0] seen_im);
+  function automatic void judge_estimate(request_t rq, bit seen, logic [15:0] seen_re, logic [15:0] seen_im);
     logic signed [15:0] want_re;
     logic signed [15:0] want_im;
     logic signed [15:0] other_re;
@@ -588,7 +541,6 @@ module quemado_ce_tb;
     bit continuing;
     bit [5:0] stale;
     bit [5:0] subset;
-    run_state_t state;
     ce_model work;
 
     q = rq.k / 3;
@@ -603,7 +555,7 @@ module quemado_ce_tb;
         cuts.push_back(window);
       end
     end
-    state = save_run(model, q);
+    model.save_run(q);
     model.request(rq.ch, rq.k, want_re, want_im);
     if (!seen)
       return;
@@ -615,7 +567,7 @@ module quemado_ce_tb;
       return;
     end
 
-    restore_run(model, q, state);
+    model.restore_run(q);
     continuing = continues_run(model, rq.ch, rq.k);
     work = new model;
     applied = 0;
@@ -628,10 +580,10 @@ module quemado_ce_tb;
       subset = '0;
       do begin
         if (cuts[c] > 0 || subset != 0) begin
-          state = save_run(work, q);
+          work.save_run(q);
           refresh_entries(work, q, subset);
           work.request(rq.ch, rq.k, other_re, other_im);
-          restore_run(work, q, state);
+          work.restore_run(q);
           if (seen_re === other_re && seen_im === other_im) begin
             for (int i = 0; i < cuts[c]; i++)
               apply_main(events.pop_front());
@@ -659,7 +611,7 @@ module quemado_ce_tb;
     end
   endfunction
 
-  function automatic void flush(longint n);
+  function automatic void flush_model(longint n);
     longint horizon;
     longint settled;
     horizon = n + 1;
@@ -935,7 +887,7 @@ module quemado_ce_tb;
     engine_value[ch] = $signed(value) / 16;
   endfunction
 
-  function automatic void start_symbol();
+  function automatic void prepare_symbol();
     int ch;
     int kind;
     real xr;
@@ -1011,11 +963,28 @@ module quemado_ce_tb;
     symbol_active = 1;
   endfunction
 
+  // The per-cycle process calls the long functions through this class, because the simulator expands a
+  // module function inside every process that calls it and sets up all its locals at each entry, work or
+  // not. A class function is compiled once and entered only when it is called.
+  class out_of_line;
+    static function void judge(request_t rq, bit seen, logic [15:0] seen_re, logic [15:0] seen_im);
+      judge_estimate(rq, seen, seen_re, seen_im);
+    endfunction
+
+    static function void flush(longint n);
+      flush_model(n);
+    endfunction
+
+    static function void start_symbol();
+      prepare_symbol();
+    endfunction
+  endclass
+
   function automatic void drive_carriers(longint n);
     int k;
     if (!symbol_active && symbol_queue.size() > 0) begin
       symbol_now = symbol_queue.pop_front();
-      start_symbol();
+      out_of_line::start_symbol();
     end
     if (!symbol_active || (!carrier_offered && symbol_now.gap > 0 && int'($urandom_range(99)) < symbol_now.gap)) begin
       fft_valid = 1'b0;
@@ -1287,7 +1256,7 @@ module quemado_ce_tb;
         if (eq_est_re == 16'h7FFF || eq_est_re == 16'h8000 || eq_est_im == 16'h7FFF || eq_est_im == 16'h8000)
           estimates_saturated++;
 
-        judge(rq, 1, eq_est_re, eq_est_im);
+        out_of_line::judge(rq, 1, eq_est_re, eq_est_im);
       end
     end else if (eq_est_valid !== 1'b0) begin
       fail("eq_est_valid is unknown");
@@ -1295,7 +1264,7 @@ module quemado_ce_tb;
     while (!settling && requests.size() > 0 && n - requests[0].t > LATENCY) begin
       rq = requests.pop_front();
       fail($sformatf("no estimate for channel %0d carrier %0d accepted at %0d", rq.ch, rq.k, rq.t));
-      judge(rq, 0, '0, '0);
+      out_of_line::judge(rq, 0, '0, '0);
     end
 
     if (settling)
@@ -1312,7 +1281,7 @@ module quemado_ce_tb;
     check_reset(cycle);
     observe(cycle);
     if (core_running)
-      flush(cycle);
+      out_of_line::flush(cycle);
     drive_carriers(cycle);
     drive_requests(cycle);
   end
@@ -1345,20 +1314,18 @@ module quemado_ce_tb;
 
   transfer_t bus_list[$];
 
-  // ahb_hrdata changes only behind the address phase of a read, or in the bus reset
+  // ahb_hrdata changes only behind the address phase of a read, or in the bus reset. Each edge sees the
+  // values that the edge before it left, so the bus is judged one edge late.
   logic [31:0] hrdata_last = '0;
-  logic ready_last = 1'b1;
+  logic reset_last = 1'b0;
+  logic read_last = 1'b0;
 
-  initial begin
-    forever begin
-      @(posedge fabric_clk);
-      #(FABRIC_PERIOD / 4.0);
-      if (ahb_hresetn === 1'b1 && ahb_hrdata !== hrdata_last
-          && !(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ready_last === 1'b1 && ahb_hwrite === 1'b0))
-        fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h without a read", hrdata_last, ahb_hrdata));
-      hrdata_last = ahb_hrdata;
-      ready_last = ahb_hready;
-    end
+  always @(posedge fabric_clk) begin
+    if (reset_last === 1'b1 && ahb_hrdata !== hrdata_last && !read_last)
+      fail($sformatf("ahb_hrdata changed from 0x%08h to 0x%08h without a read", hrdata_last, ahb_hrdata));
+    hrdata_last = ahb_hrdata;
+    reset_last = ahb_hresetn;
+    read_last = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1 && ahb_hwrite === 1'b0;
   end
 
   task automatic bus_run();
@@ -2102,9 +2069,12 @@ module quemado_ce_tb;
     check_status(3);
 
     // results applied at the next symbol of each channel
+    // The symbol of channel 3 stops before carrier 5616, so that it queues no pass ahead of the passes of
+    // channel 2 below, and its sweep is queued here.
     stream(2, 1, KIND_STATIC);
-    stream(3, 1, KIND_STATIC);
+    stream(3, 1, KIND_STATIC, 0, 0, LAST_CARRIER - 1);
     wait_stream_idle();
+    sweep_queue.push_back(3);
     wait_sweeps_done();
     wait_cycles(300);
     for (int ch = 0; ch < 4; ch++)
