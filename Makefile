@@ -58,6 +58,7 @@ include scripts/faults.mk
 include scripts/integration.mk
 include scripts/clock.mk
 include scripts/sram.mk
+include scripts/mutant_formal.mk
 -include tools/mutants.mk
 
 .PHONY: synth register-names equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE

@@ -4,7 +4,7 @@ mutant-proofs: the five surviving mutants
 The sign-off mutants check was run alone twice on the frozen sources, once with
 its default draw (858 s at 4 jobs) and once with ``--seed 2`` (1,412 s). Both
 passed their bars. Five mutants survived, one in the default draw and four in
-the second.
+the second. All five lie in the delay-profile correlator and the echo detector.
 
 =======  ======  =======  =====================================================
 draw     number  class    change
@@ -24,180 +24,244 @@ seed 2   108     control  bit 2 of the reset value of
                           to 4 (``profile_correlator.sv`` line 341)
 =======  ======  =======  =====================================================
 
-Method
-------
-
 Each mutant is a patch of the sources in ``tests/cases/mutant_DRAW_NUMBER.patch``.
 The patch of mutant 100 adds a lane input so that only lane 0 and only
-``run_re`` change, as in the drawn mutant. ``make mutant-proofs``
-(``tools/mutants.mk``) applies a patch to a copy of ``rtl/`` in the build
-folder, synthesizes the copy with the block's own synthesis script at medium
-effort, and proves the netlist against a reference read from the unchanged
-``rtl/``. As for the block's netlist, ``scan_out`` is left out of both sides,
-``scan_en`` is held at 0, both clocks are listed and both resets are held for
-the first 8 cycles. The target fails unless the checker exits with 0.
+``run_re`` change, as in the drawn mutant. Two more entries run beside the
+survivors in every target: ``none``, the unchanged sources, which must pass,
+and ``default_90``, a mutant that the workload test kills (``bin_valid_q``
+stuck at 0), which must fail.
 
-The entry ``none`` is the control. It takes the unchanged sources through the
-same steps and leads the default list, so a run whose control is not proved
-says nothing about its mutants.
+Targets
+-------
+
+Every target takes the mutants in ``MUTANTS`` and writes into
+``$(BUILD)/mutant-formal`` or ``$(BUILD)/mutant-lockstep``. A copy of the
+sources is patched for each mutant, and every module in the copy is renamed
+with the suffix ``_mutant`` (``scripts/mutant_copy.py``), so that the copy and
+the unchanged sources can be read side by side.
+
+=======================  ====================================================  ==============================
+target                   method                                                passes when
+=======================  ====================================================  ==============================
+``mutant-lockstep``      the testbench drives the unchanged block, and the     every run passes and no output
+                         mutated block is bound inside it with the same        differs in any cycle
+                         inputs (``scripts/mutant_lockstep.sv``)
+``mutant-miters``        Yosys writes one AIGER miter of the correlator and    ABC proves the miter
+                         the detector against their mutated copies
+                         (``scripts/mutant_miter.tcl``), and ABC's
+                         ``dprove`` runs on it
+``mutant-induction``     k-induction of the same pair in SymbiYosys, with the  the induction proves every
+                         twin registers merged and the mutant's own            assertion, and the pass rules
+                         invariants (``tests/mutants/``)                       are proved where it uses them
+``mutant-pass-rules``    property-directed reachability (ABC ``pdr``) of the   the rules are proved
+                         correlator alone, for the rules that some invariants
+                         assume (``tests/mutants/correlator_pass.sv``)
+``mutant-proofs``        the equivalence checker on the synthesized block      the checker exits with 0
+                         (``tools/mutants.mk``)
+=======================  ====================================================  ==============================
+
+The runs of this record were made with these commands:
 
 .. code-block:: sh
 
-   make -k mutant-proofs THREADS=2
-   make mutant-proofs THREADS=2 MUTANTS=none
-   make mutant-proofs THREADS=2 MUTANTS=default_90
+   make -k mutant-lockstep THREADS=1 MUTANTS="none default_100 seed2_14 seed2_29 seed2_96 seed2_108 default_90"
+   make -k mutant-miters MUTANTS=none
+   make -k mutant-miters MUTANTS="default_90 seed2_108 default_100 seed2_14 seed2_29 seed2_96" MUTANT_MITER_BUDGET=480
+   make mutant-pass-rules MUTANT_PASS_BUDGET=600
+   make -k mutant-induction MUTANTS="none default_90 seed2_108 seed2_29 seed2_96 default_100" MUTANT_INDUCTION_BUDGET=600
+   make -k mutant-induction MUTANTS=seed2_14
 
-Control
--------
+What the proofs assume
+----------------------
 
-The control was proved in 70 s (exit 0), with the medium-effort netlist, the
-held resets and the 1,200 s budget unchanged::
+The three formal targets work on the correlator and the detector joined as in
+the block (``scripts/mutant_pair.sv``, ``LANES`` = 3). Every input of the pair
+is free in every cycle: ``rst``, ``scan_en``, the symbol events, the core
+configuration word, ``bank_gnt`` and ``bank_rdata``. A proof therefore holds for
+any behaviour of the pilot banks, the arbiter and the extractor, and resets in
+mid-pass are covered. Both copies start with every register at 0, which is the
+start that the sign-off check uses. Other power-up states are not covered.
 
-   none: exit 0 after 70 s
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-   the run starts from a reset ... core_rst_n=0, ahb_hresetn=0
+The lane clock gate is modelled as a clock enable. A lane register loads at a
+core clock edge exactly when ``pass_on`` or ``scan_en`` is 1 at that edge
+(``scripts/mutant_clock_gate.v`` and ``scripts/mutant_clock_enable.v``). This is
+the behaviour of the latch-based gate cell, because its enable comes from a
+core clock register and a block input. The scripts check that 16 registers in
+each lane of each copy were turned into enabled registers.
 
-The set-up is therefore not the cause of the earlier runs without an answer.
-Every mutant changes the next-state function or the reset value of one
-register, so that register no longer matches its partner cycle for cycle. The
-checker's search looks for a relation between the registers of the two
-designs, and each mutant here is equal at the ports only through an invariant
-over several cycles (for example, ``power_base`` is cleared before it is first
-read). The search does not find such a relation in the budget, and no trace
-reaches the point where the designs would part. The correlator and the
-detector alone, as a block of 2,344 registers, gave the same outcome in a
-fifth of the time. There the checker named ``u_correlator.power_base[2]`` of
-mutant 108 as the point whose change mends everything, and found no trace.
+The induction is at depth 2. Its base case searches the first 2 cycles from
+the start, and its step assumes every assertion in 2 successive cycles and
+proves it in the next.
+The twin registers of the two copies are merged, which means that both copies
+read the unchanged design's register and an assertion checks in every cycle
+that the mutated copy's own register holds the same value. The registers that a
+mutant may change (``tests/mutants/NAME.differs``) stay apart, and the
+mutant's invariants (``tests/mutants/NAME.sv``) say when they may differ. The
+outputs of the two pairs must be equal in every cycle. A proof therefore covers
+traces of any length.
 
 Results
 -------
 
-Times are wall clock at 1 or 2 threads. "Block" is the whole design;
-"pair" is the correlator and the detector alone, synthesized with the same
-libraries, with ``rst`` held for 8 cycles.
+Lock-step simulation
+~~~~~~~~~~~~~~~~~~~~
 
-=====================  =====  ===============================  ======  ====
-case                   scope  set-up                           time    exit
-=====================  =====  ===============================  ======  ====
-control                block  as above                         70 s    0
-control                pair   as above                         22 s    0
-default 100            block  as above                         1,005   2
-seed 2 108             block  as above                         1,012   2
-seed 2 96              block  as above                         1,024   2
-default 90 (bad)       block  as above                         1,061   2
-seed 2 108             block  unset registers chosen after     400     2
-                              the reset, budget 400 s
-default 90 (bad)       block  same                             401     2
-seed 2 108             pair   budget 300 s                     290     2
-default 90 (bad)       pair   budget 300 s                     292     2
-seed 2 14, seed 2 29   block  not run                          \-      \-
-=====================  =====  ===============================  ======  ====
+All twelve runs of the testbench were simulated for each entry on one thread,
+5,284,290 core cycles in all. The testbench checks only the unchanged block,
+which passed every run. The mutated copy is judged by the comparison of every
+output at each falling edge of its clock. A register that a mutant changes was
+counted in each cycle in which it differed from the unchanged one.
 
-The four runs of the first attempt (1,005 s to 1,061 s) are kept from the
-earlier record. They used the same set-up as the control.
+===========  =============  ==========================  ======================  =======
+entry        time (1 core)  state that differed         output differences      verdict
+===========  =============  ==========================  ======================  =======
+none         52 s           none                        0                       pass
+default 90   29 s           ``bin_valid_q`` 2,664       2,059,346 in 4 runs     fail
+                            cycles, and the rest after
+default 100  35 s           ``run_re[0]`` 4,863,569     0                       pass
+seed 2 14    29 s           lane 0 products 232,109     0                       pass
+seed 2 29    29 s           ``group_valid_q`` 312       0                       pass
+seed 2 96    29 s           ``pass_channel_q`` 218,563  0                       pass
+seed 2 108   32 s           ``power_base`` 226,240      0                       pass
+===========  =============  ==========================  ======================  =======
 
-The bad input is mutant 90 of the default draw, which the workload test kills
-(``bin_valid_q`` stuck at 0). On the block the checker named the data input of
-``u_correlator.bin_valid_q`` as the register whose change mends all, but it
-still ended with exit 2, because a trace from reset to the first
-``bin_valid`` takes a whole correlator run (about 1,870 bank reads). On the
-pair it left 2,363 registers without a partner. The target fails on it, as it
-must, but it fails on the survivors in the same way. The exit code alone
-therefore does not separate a live mutant from an equivalent one here, and no
-survivor has a proof from the checker.
+The killed mutant differed in the runs ``test=offset`` (1,045,717 cycles),
+``test=startup`` (700,398), ``test=overwrite`` (313,185) and
+``test=workload`` (46). The situations that the arguments below name were
+reached in every entry: a pass that starts one cycle after the previous one
+ended, 11 cycles from ``pass_on`` to the first accumulate at the least, and
+two core resets with a pass running and another queued. The trackers of
+mutant 29 never differed, so the bench does not reach the case in which the
+reset picks up a mark.
 
-Open tools on the pair
-----------------------
+ABC miters
+~~~~~~~~~~
 
-Because the checker gave no answer, the pair was also tried with Yosys and
-ABC. Both versions of the pair were read from the sources, the lane clock gate
-was written as a clock enable of the lane registers (the usual model of a
-latch-based gate with its test input), and the two were joined in a miter.
-Every register starts at 0 and every input, ``rst`` included, is free in every
-cycle, so resets in mid-pass are covered but other power-up states are not.
-ABC's ``dprove`` proved the control miter equal in 797 s, most of it in the
-induction steps (4,672 registers, 143,702 AND nodes). With induction up to
-depth 8 and 400 s of property-directed reachability, the runs of mutants 108
-and 100 were stopped without an answer at the 1,800 s limit. Mutants 14, 29
-and 96 were not run this way. These scripts are not in the repository.
+The miter has 200 inputs, 4,826 latches and 146,936 AND nodes for the control.
+
+===========  ================================  =================================
+entry        AIG                               ``dprove``
+===========  ================================  =================================
+none         4,826 latches, 146,936 ANDs       proved in 264 s
+default 90   2,528 latches, 74,785 ANDs        undecided at the 480 s budget
+default 100  4,826 latches, 146,853 ANDs       undecided at the 480 s budget
+seed 2 14    4,751 latches, 142,558 ANDs       undecided at the 480 s budget
+seed 2 29    4,826 latches, 146,937 ANDs       undecided at the 480 s budget
+seed 2 96    4,826 latches, 146,936 ANDs       undecided at the 480 s budget
+seed 2 108   4,826 latches, 146,937 ANDs       undecided at the 480 s budget
+===========  ================================  =================================
+
+The control was proved by latch correspondence and one induction step::
+
+   none: miter proved after 264 s
+   Latch-corr (I= 49):   Latches =  5553. Nodes =  94854. Time =    27.22 sec
+   K-step (K= 1,I= 47):  Latches =     0. Nodes =      0. Time =   221.60 sec
+   Networks are equivalent.  Time =   263.25 sec
+
+Every mutant stopped at the budget after the first bounded search found no
+failing output in 19 frames. The killed mutant ends the same way, so this
+method says nothing about the survivors. Its search looks only for registers
+that are equal in every cycle, and no survivor has such a partner for the
+register that it changes.
+
+Induction with invariants
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ==============================================  =========================================
+entry        result                                          what it rests on
+===========  ==============================================  =========================================
+none         proved in 1 s, 190 registers paired             nothing beyond the pairing
+default 90   failed: the step is not inductive at            the killed mutant's ``bin_valid_q`` is 0
+             ``u_correlator.bin_valid_q``, no trace          where the unchanged one is 1; a trace
+             from the start in 2 cycles                      needs a whole group of pilot reads
+seed 2 108   proved in 6 s                                   ``power_base_cleared_before_read``
+seed 2 29    proved in 7 s                                   four invariants of the trackers
+seed 2 96    proved in 6 s only under the pass rules,        two invariants of the pass channel, and
+             which are not proved                            the pass rules
+default 100  proved in 214 s only under the pass rules,      three invariants of the squarer operands,
+             which are not proved                            and the pass rules
+seed 2 14    undecided at the 1,200 s budget, base case      four invariants of each lane's products,
+             passed, the step still in the solver            and the pass rules
+===========  ==============================================  =========================================
+
+The correlator's pass rules say that ``pass_start_q`` is 1 only with
+``pass_on``, that any word, run or bin in the correlator's pipeline is there
+only with ``pass_on``, and that a pass starts on an empty pipeline. ABC's
+``pdr`` on the correlator alone stopped at the 600 s budget in frame 964, with
+no proof and no counterexample::
+
+   pass rules: undecided, exit 8 after 602 s
+
+The lock-step simulation does not check these rules. A proof needs the
+relation between the correlator's counters (``issue_group``, ``lane_base``,
+``power_run`` and ``power_base``), so that ``pass_end_q`` cannot be set while
+words are still in flight. That relation is not written yet.
+
+Two checks show that the invariants carry the proofs. Both were run with
+``MUTANT_PROPERTIES`` naming a folder with the changed files. With the
+differing registers apart but without their invariant files, the step failed
+for mutant 108 at ``u_correlator.pass_end_q``, ``u_detector.group_base_q`` and
+``u_detector.group_high_q`` (5 s), and for mutant 29 at
+``u_detector.result_center_q[0]`` (5 s). With the clause ``||
+correlator_empty`` taken out of ``group_valid_after_reset``, the base case of
+mutant 29 found a trace from the start to that assertion (4 s).
 
 Why each survivor changes no output
 -----------------------------------
 
-Mutant 100. ``run_re`` of lane 0 is read only into ``operand_re`` while
-``square_lane`` is 0, and the squared value reaches ``power[0]`` only when
-``sum_valid`` follows a cycle in which ``square_go`` was set with
-``square_lane`` at 0. With ``square_lane`` at 0, ``square_go`` equals
-``stage_run_last[8]``, which is set in the cycle after the ``run_done`` edge.
-At that edge both designs load ``run_re`` from the same accumulator value, so
-the value that is squared is the same. Loads at other edges only change a value
-that nothing uses.
+Mutant 108. The two ``power_base`` registers part only at a reset, and while
+they differ the correlator holds no pilot read, word, run or bin. The next
+``pass_start_q`` clears both before anything enters the pipeline, so
+``bin_first`` is never read while they differ
+(``power_base_cleared_before_read``). This is proved.
 
-Mutant 14. Every lane register that the lane's output depends on across
-cycles (``phase``, ``acc_re``, ``acc_im``, ``run_re``, ``run_im``) has its own
-load condition, and those conditions come from the word pipeline, which carries
-words only while a pass is on. The free-running product pipeline changes while
-idle in the mutant, but ``pass_on`` rises at the ``start`` edge and the first
-accumulate is at least 12 edges later (``pass_start_q``, ``issue_on``, three
-read stages, ``word_valid`` and six stages of ``stage_valid``), so every
-product that enters an accumulator was loaded with the clock running in both
-designs.
-
-Mutant 29. ``group_valid_q`` is 1 during the core reset and for one cycle
-after it. In that time the trackers take marks and maxima from unreset
-registers. ``low_any_q``, ``high_any_q`` and ``max_q`` are cleared at every
-``pass_start``, the first and last positions are read only after a mark of the
-current pass has rewritten them, and none of these registers has a reset in the
-frozen design either, so the mutant only picks one of their power-up values.
+Mutant 29. The two ``group_valid_q`` registers part only in the cycle after a
+reset, while the correlator is reset too (``group_valid_after_reset``).
+``low_any_q``, ``high_any_q`` and ``max_q`` can differ only until the next pass
+start clears them (``trackers_cleared_at_start``), and a first or last position
+is read only after a mark of the current pass has set its flag, which rewrites
+it (``low_positions_unread``, ``high_positions_unread``). This is proved.
 
 Mutant 96. The correlator changes ``pass_channel`` only at the edge that also
-raises ``pass_start``. The mutated ``pass_channel_q`` therefore takes the new
-channel one edge later and then holds it, as the frozen one does. It is read
-only together with ``pass_end``, which comes more than 80 bin groups after
-``pass_start``.
+raises ``pass_start``. While pilots are read, the unchanged
+``pass_channel_q`` holds that channel (``channel_taken_while_reading``), and
+once a word is in flight both copies hold it (``channel_taken_before_words``).
+``pass_channel_q`` is read only together with ``pass_end``, which comes after
+the words. This is proved under the pass rules.
 
-Mutant 108. ``power_base`` is cleared by ``pass_start_q`` before the first
-squared run of any pass, and it is read only with ``bin_valid_q`` set, which
-needs a pass. The reset value is never seen.
+Mutant 100. ``run_re`` of lane 0 is squared only in the cycle after a
+``run_done`` edge, at which both copies load it from the same accumulator
+(``run_re_at_square``). The pass rules are needed because the lane clock must
+be running at that edge. The operand and the square then agree wherever they
+are used (``operand_re_at_square``, ``square_re_at_sum``). This is proved
+under the pass rules.
 
-Lock-step simulation
---------------------
+Mutant 14. A word is in a lane's product pipeline only during a pass, when the
+gate is open in both copies, so every stage that holds a word holds the same
+one in both (``angle_with_word``, ``operands_with_word``,
+``products_with_word``, ``rotation_with_word``). The step did not finish in
+1,200 s. The lane products stay apart in this mutant, so the solver must show
+two copies of each of the 12 lane multipliers equal, which the merged
+registers spare it in the other proofs.
 
-Each survivor was also simulated beside the frozen sources, as a second copy
-of the block fed the same inputs by the testbench, through all twelve runs of
-the bench and one extra run for mutant 29 (a core reset 20 cycles after a pass
-start that followed a finished pass). Core outputs were compared at every core
-edge and AHB outputs at every fabric edge, 5,455,405 core cycles for each
-mutant, with the simulator that the sign-off command uses. The mutated state
-changed in every case, and no output differed in any cycle:
+Equivalence checker
+-------------------
 
-=======  ======  ==========================================  ==============
-draw     number  cycles in which the mutated state differed  output cycles
-                                                             that differed
-=======  ======  ==========================================  ==============
-default  100     5,024,066 (``run_re`` of lane 0)            0
-seed 2   14      137,799 (lane pipeline)                     0
-seed 2   29      2,209, and 129,841 in the extra run         0
-seed 2   96      124,399 (``pass_channel_q``)                0
-seed 2   108     233,712 (``power_base``)                    0
-=======  ======  ==========================================  ==============
-
-The situations named below as the ones a test could break were reached: a pass
-starting one cycle after the previous pass ended (18 times, for mutant 14), and
-a core reset with one pass running and another queued (twice in
-test=core_reset, for mutant 29). The first accumulate of a pass came at least
-11 cycles after ``pass_on`` rose. The copy of the testbench and the renamed
-sources for this run were made in the build folder and are not committed, so
-the run is not repeatable from the repository.
+``make mutant-proofs`` was not run again for this record. Its earlier runs on
+the block, with the medium-effort netlist and both resets held for the first
+8 cycles, proved the control in 70 s and ended with exit 2 (no answer) for
+mutants 100, 108 and 96 and for the killed mutant 90 after 1,005 s to 1,061 s.
+The checker looks for a relation between the registers of the two designs,
+and each survivor is equal at the ports only through an invariant over several
+cycles.
 
 Open
 ----
 
-No survivor has a proof, from the checker or from ABC, and no survivor has a
-counterexample. Mutants 14 and 29 of seed 2 were not run on the block. The
-control shows that the set-up proves an unchanged design, so a proof of a
-survivor needs an invariant given to the search, or a sequential prover that
-finds one. The bad input fails only by the missing proof, not by a trace.
-The lock-step simulation above reached the conditions that the arguments
-name, with no output difference, so no test of the testbench kills these
-mutants, and none was added.
+Mutants 108 and 29 are proved. Mutants 96 and 100 are proved only under the
+correlator's pass rules, which have no proof yet, and mutant 14 has no proof.
+No survivor has a counterexample. The lock-step simulation reached the
+situations that the arguments name without an output difference, so no test
+of the testbench kills these mutants, and none was added. Every proof covers
+the correlator and the detector with free inputs from a start of zeros, and
+the equivalence checker was not run again.
