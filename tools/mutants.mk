@@ -1,6 +1,5 @@
-# mutants as patches of the sources, each proved against the unchanged sources
-# none is the control, the unchanged sources through the same steps
-MUTANTS ?= none default_100 seed2_14 seed2_29 seed2_96 seed2_108
+# mutants as patches of the sources, each proved against the unchanged sources;
+# MUTANTS comes from scripts/mutant_formal.mk
 MUTANT_DIR := $(BUILD)/mutants
 MUTANT_BUDGET ?= 1200
 MUTANT_EFFORT ?= medium
@@ -53,4 +52,33 @@ $(MUTANT_DIR)/%/verdict: $(MUTANT_DIR)/%/synth/$(TOP).v $(MUTANT_DIR)/reference.
 	    echo "$*: exit $$status after $$(( $$(date +%s) - start )) s" > result; \
 	    grep -h -m 1 Verdict run.log >> result || true; \
 	    cat result; exit $$status
+	cp $(@D)/result $@
+
+# lock-step simulation: the testbench drives the sources, and a mutated copy bound inside
+# the design takes the same inputs while every output is compared
+MUTANT_LOCKSTEP_DIR := $(BUILD)/mutant-lockstep
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LOCKSTEP_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_2048x39.v
+
+.PHONY: mutant-lockstep
+
+mutant-lockstep: $(foreach name,$(MUTANTS),$(MUTANT_LOCKSTEP_DIR)/$(name)/verdict)
+	@cat $^
+
+$(MUTANT_LOCKSTEP_DIR)/%/verdict: $(MUTANT_FORMAL_DIR)/%/copy/mutant_pair.sv $(RTL) $(BENCH_FILES) $(LOCKSTEP_MODELS) \
+    scripts/mutant_lockstep.sv scripts/mutant_lockstep_summary.py design.json
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(LOCKSTEP_MODELS) $(RTL) $(addprefix $(<D)/,$(notdir $(RTL))) $(BENCH_FILES) scripts/mutant_lockstep.sv > $(@D)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(@D)/runs
+	start=$$SECONDS; \
+	    while read -r arguments; do \
+	        log=$(@D)/run-$$(echo $$arguments | tr -d '+' | tr ' =' ',-').log; \
+	        $(SIM) --timescale 1ns/1ps --top $(BENCH_TOP) -f $(@D)/files.f $$arguments +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1 || true; \
+	    done < $(@D)/runs; \
+	    echo "$*: simulated in $$((SECONDS - start)) s" > $(@D)/result
+	status=0; python3 scripts/mutant_lockstep_summary.py $* $(@D)/run-*.log >> $(@D)/result || status=$$?; \
+	    cat $(@D)/result; exit $$status
 	cp $(@D)/result $@
