@@ -27,6 +27,7 @@ signoff-04  b0c3073   whole sign-off      +34.8     0           +10.1       n/a 
 signoff-05  40be2ad   whole, stopped (6)  +34.0     0           +10.3       n/a         n/a    39,839 (5)   51,875
 signoff-06  addbf54   whole sign-off      +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
 release     4bdcfc7   whole, --release    +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
+signoff-07  6591734   whole sign-off      +32.1     0           +9.8        n/a         0      39,839 (5)   50,810
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -68,7 +69,12 @@ Records
   integration check on the build of signoff-06.
 * ``release-1.0.rst``: the release run, SIGNOFF PASS
   (``release-1.0-report.txt``).
+* ``rtl-names.rst``: the register names for the rtl check, and why it left
+  its first reading of the sources.
+* ``bench-time.rst``: the testbench's twelve runs brought under 40 s.
+* ``signoff-07.rst``: the whole run of record of release 1.0.1
+  (``signoff-07-report.txt``, ``signoff.csv``).
 
-The picture of the routed layout of signoff-06 is ``layout.png``, and the
+The picture of the routed layout of signoff-07 is ``layout.png``, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.
