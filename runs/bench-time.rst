@@ -1,5 +1,5 @@
 bench-time: the twelve testbench runs under 40 s
-===============================================
+================================================
 
 The sign-off command asks that all runs of the testbench take under 40 s
 together, since gate-level simulation and the mutants repeat them. For release
