@@ -13,7 +13,8 @@ Views
 ``make views`` writes the views of the routed block into ``build/views/``,
 each corner in a session of its own, so that no corner's delays reach another
 corner's view. The small views are committed under ``views/``, and the sign-off
-run holds them equal to the ones just built.
+run holds them equal to the ones just built. The figures of the layout in these
+notes come from run signoff-07, a clean checkout of commit 6591734.
 
 ==========================  =========  ===========================================
 view                        committed  made from the routed database by
@@ -70,18 +71,18 @@ sinks           6,926 core_clk and 795 fabric_clk       6,926 core_clk and 794 f
                 included; no SRAM and no clock gate     counts the four SRAM clock pins
 parasitics      the sign-off's extraction of the final  the flow's extraction, as in the SPEF
                 DEF (open extractor)                    views
-core_clk SS     284.7 ps                                277.5 ps
-core_clk FF     177.0 ps                                171.1 ps
-fabric_clk SS   197.1 ps                                192.7 ps
-fabric_clk FF   120.3 ps                                116.2 ps
+core_clk SS     319.3 ps                                307.9 ps
+core_clk FF     195.6 ps                                186.0 ps
+fabric_clk SS   211.7 ps                                207.5 ps
+fabric_clk FF   132.9 ps                                128.7 ps
 ==============  ======================================  ======================================
 
 The parasitics make the difference. The open extractor couples the clock nets
-more than the flow's extraction (933,311 coupling capacitors against 459,265 on
-the whole block), and gives the first three nets of the core_clk tree 5 to 14%
+more than the flow's extraction (934,308 coupling capacitors against 463,307 on
+the whole block), and gives the first three nets of the core_clk tree 2 to 12%
 more capacitance.
 Measured by the router's timer on the sign-off's SPEF, the mean of core_clk at
-SS is 284.8 ps, and on the flow's SPEF 277.5 ps. The four SRAM clock pins add
+SS is 319.3 ps, and on the flow's SPEF 307.9 ps. The four SRAM clock pins add
 0.03 ps of that, and the two timers read the same pins within 0.2 ps.
 
 The shift views carry the functional arrival. With ``scan_en`` held at 1, the
@@ -91,8 +92,8 @@ sinks remain). The sign-off times them, and its shift-mode means equal its
 functional ones within 0.01 ps, because the tree is the same.
 
 The Liberty models and the SPEF views stay on the flow's extraction. Their
-clock tree paths therefore read the core_clk tree about 7 ps earlier at SS
-(6 ps at FF) than the arrival in the SDC views, and flat timing of the top on
+clock tree paths therefore read the core_clk tree about 11 ps earlier at SS
+(10 ps at FF) than the arrival in the SDC views, and flat timing of the top on
 the SPEF views does the same.
 
 Minimum period of the timing models
@@ -113,24 +114,26 @@ the same register slacks with the driver and without it.
 =======  ========  ===============================  ===============================  ==============================
 corner   model     set in the model by              sign-off, worst register path    sign-off, worst core_clk path
 =======  ========  ===============================  ===============================  ==============================
-SS       907.0 ps  ``derot_term_im[0][0][23]``,     893.0 ps, ``rerot_sum_re[17]``   the same
-                   34.0 ps of slack
-FF       525.4 ps  ``u_correlator.power[0][32]``,   523.1 ps, ``rerot_sum_re[17]``   630.9 ps, ``offset_valid``
-                   415.6 ps of slack                                                 output
+SS       916.9 ps  ``im_cos[28]`` of correlator     908.9 ps, the same register      the same
+                   lane 1, 24.1 ps of slack
+FF       539.1 ps  ``rerot_term_re[0][29]``,        536.0 ps, the same register      601.5 ps, ``eq_req_valid``
+                   401.9 ps of slack                                                 input
 =======  ========  ===============================  ===============================  ==============================
 
-At FF the worst core_clk path of run signoff-06 (310.1 ps of slack) runs from
-the core reset synchronizer (``u_reset_sync``) to the ``offset_valid`` output,
-with 376 ps of the period outside the block. It does not bound the block's
-period, since the model carries it as the clock-to-output arc of
-``offset_valid``. The worst register path there needs 523.1 ps, so the model's
-525.4 ps promises nothing that the block does not meet.
+At FF the worst core_clk path of run signoff-07 (339.5 ps of slack) runs from
+the ``eq_req_valid`` input to the interpolator's request register
+(``u_interp.request_carrier[11]``), with 376 ps of the period outside the
+block. It does not bound the block's period, since the model carries it as the
+setup arc of ``eq_req_valid``. The worst register path there needs 536.0 ps, so
+the model's 539.1 ps promises nothing that the block does not meet.
 
-At SS the model asks 14 ps more than the sign-off. About half of that is the
-parasitics: on the sign-off's SPEF the router's timer reads 900.2 ps. The rest
-is the router's timer against the sign-off's, which differ by up to 10 ps on
-the same path and parasitics (``u_correlator.power[0][32]``: 40.8 ps of slack
-against 50.6 ps). Both models err on the safe side and are left as they are.
+At both corners the model and the sign-off end their worst register path at
+the same register, and the model asks more (8.0 ps at SS, 3.1 ps at FF). The
+parasitics make nearly all of that difference. On the sign-off's SPEF the
+router's timer reads 909.2 ps at SS and 536.1 ps at FF, and at SS the two
+timers read the slack of ``u_correlator.g_lane[1].u_lane.im_cos[28]`` within
+0.4 ps of each other. Both models err on the safe side and are left as they
+are.
 
 Crossings
 ~~~~~~~~~
@@ -151,7 +154,7 @@ ports                                          delay on    registers behind the 
 ``core_rst_n``                                 core_clk    core_clk, the synchronizer
 ``scan_in[1]`` to ``scan_in[7]``               core_clk    core_clk, scan data pins
 ``scan_in[0]``                                 core_clk    fabric_clk, the scan data pin of
-                                                           ``u_registers.coef[15]``
+                                                           ``u_registers.coef[147]``
 ``scan_en``, ``test_mode``, ``scan_out``       none        none (constant in this mode)
 =============================================  ==========  ===============================
 
@@ -174,11 +177,11 @@ its layer's tracks, with the DEF's layer and shape. A stand-in top then
 registers every east and west port outside the block in a flip-flop of its own,
 with the rest of each period as its budget, and is timed at SS and at FF twice:
 once with the block's Liberty model, and once flat with the block's netlist and
-SPEF. The two must agree within 5 ps on every port path. In run signoff-06
-the largest difference was 0.62 ps at SS (setup, ``eq_req_ready``) and
-0.39 ps at FF. Before the input buffers were placed beside their pins, the
-``fft_*`` inputs differed by up to 7.1 ps, because the model gives an input's
-wire as one lumped load.
+SPEF. The two must agree within 5 ps on every port path. In run signoff-07
+the largest difference was 0.61 ps at SS (setup, ``eq_req_ready``) and
+0.47 ps at FF (setup, ``offset_valid``). Before the input buffers were placed
+beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
+model gives an input's wire as one lumped load.
 
 Outline and pins
 ----------------
@@ -190,10 +193,12 @@ M6, so that the neighbors' pins can face them without a crossing. The south
 pins lie between the south banks on M5 and M7. The ranks of
 ``quemado_ce_pins.csv`` count from north to south.
 
-Every input that switches drives one buffer placed within 5 um of its pin, and
-every output is driven by a buffer or an inverter, so the load that a
-neighbor's driver sees is one cell's input and the pin's own wire. The Liberty model gives that load as a
-lumped capacitance, which is accurate only while the first cell is close.
+Every input that switches drives one buffer, and every output is driven by a
+buffer or an inverter, so the load that a neighbor's driver sees is one cell's
+input and the pin's own wire. The Liberty model gives that load as a lumped
+capacitance, which is accurate only while the first cell is close. The buffers
+of the east and west inputs are placed within 5 um of their pins, and those of
+the south inputs 11 to 14 um from theirs.
 
 Signals are routed inside the macro on M1 to M7 only. The LEF blocks M1 to M7
 over the whole block and gives the M8 straps as obstructions, so the top
@@ -205,10 +210,11 @@ Power
 The block's supply pins are its M9 straps, VDD and VSS, eight of each, which
 the top joins to its own grid. Below them, M8 straps and stacked vias reach the
 M1 and M2 rails and the banks' M4 supply pins. The static IR-drop budget of 2%
-per rail is the block's own share, and the top's drop adds to it. In run signoff-06 the static drop was 1.34% on VDD and
-1.37% on VSS, with the supplies ideal at the M9 pins, and the power on the
-sustained workload at TT was 49.3 mW, of which 24.1 mW in the four SRAMs (their
-Liberty values, an estimate).
+per rail is the block's own share, and the top's drop adds to it. In run
+signoff-07 the static drop was 1.35% on VDD and 1.33% on VSS, with the supplies
+ideal at the M9 pins, and the power on the sustained workload at TT was
+49.2 mW, of which 24.1 mW in the four SRAMs (their Liberty values, an
+estimate).
 
 Clocks and resets
 -----------------
@@ -221,30 +227,30 @@ against the other.
 
 The project's clock tree measurement (``make clock-tree``) gives these
 insertion delays from the clock port on the extracted wires of the routed
-block, midway between early and late arrival (run signoff-06, in ps):
+block, midway between early and late arrival (run signoff-07, in ps):
 
 ==========  ===================  ======  =======  ======  ======  =======  ======
 clock       sinks                SS min  SS mean  SS max  FF min  FF mean  FF max
 ==========  ===================  ======  =======  ======  ======  =======  ======
-core_clk    6,926 registers      265.4   277.5    296.8   159.2   171.0    184.2
-core_clk    4 SRAM clock pins    319.0   323.6    327.5   197.5   202.3    206.5
-core_clk    116 port registers   268.8   274.5    283.1   163.0   169.8    179.2
-fabric_clk  794 registers        186.9   192.7    201.1   110.5   116.2    128.9
+core_clk    6,926 registers      294.6   307.9    318.3   178.7   185.9    192.3
+core_clk    4 SRAM clock pins    347.0   354.9    361.3   212.0   217.3    221.1
+core_clk    116 port registers   300.0   305.9    316.5   178.7   185.4    191.2
+fabric_clk  794 registers        202.8   207.5    217.9   121.5   128.7    140.1
 ==========  ===================  ======  =======  ======  ======  =======  ======
 
-The skew among the core_clk registers is 31.4 ps at SS and 25.0 ps at FF, and
-among the fabric_clk registers 14.1 ps and 18.4 ps. The core_clk port
-registers lie between 8.6 ps before and 5.6 ps after the mean at SS, and
-within 8.1 ps of it at FF, well inside 5% of the period (47 ps). The SRAM
-clock pins arrive 42 to 50 ps after the register mean at SS, because each has
+The skew among the core_clk registers is 23.7 ps at SS and 13.6 ps at FF, and
+among the fabric_clk registers 15.1 ps and 18.6 ps. The core_clk port
+registers lie between 7.8 ps before and 8.7 ps after the mean at SS, and
+within 7.2 ps of it at FF, well inside 5% of the period (47 ps). The SRAM
+clock pins arrive 39 to 53 ps after the register mean at SS, because each has
 a buffer of its own after its leaf; that stays inside the block. The core_clk
-tree holds 343 buffers and two clock gates (the correlator lanes and the
-interpolator pipeline), the fabric_clk tree 53 buffers and the register gate.
-The fabric_clk register gate (``u_registers.u_register_gate``) is clocked 99 ps
+tree holds 347 buffers and two clock gates (the correlator lanes and the
+interpolator pipeline), the fabric_clk tree 67 buffers and the register gate.
+The fabric_clk register gate (``u_registers.u_register_gate``) is clocked 102 ps
 before the mean at SS, and its enable comes from the AHB ports, so those port
 paths have that much less of the period than their budget suggests. The
 sign-off command's own mean arrivals, which its port budgets use, read about
-7 ps later than these at SS (284.7 ps for core_clk).
+11 ps later than these at SS (319.3 ps for core_clk).
 
 Every port is registered inside the block. The constraints give each port an
 input or output delay, which is the time outside the block, counted from the
