@@ -136,3 +136,24 @@ against 3,329 in those checked; most lie over the banks or between them at the
 north and south ends. Each further draw added fewer windows (81, 48, 20), so
 covering every window by draws is out of reach, and those windows stay
 unchecked by any DRC run.
+
+Release 1.0.1
+-------------
+
+The layout of release 1.0.1 (run signoff-07, commit 6591734) was built anew
+from synthesis with the register list, so the windows checked on the earlier
+layouts do not count for it. Two draws were run on the DEF of signoff-07 as
+above, at 4 jobs, beside signoff-07's own draw. The table was printed by ``make
+drc-coverage`` on that DEF:
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-07      none    81       81    81       0       40,392  in run
+seed1           1       81       49    130      0       39,939  36 min
+seed2           2       81       24    154      0       38,451  32 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+The three draws checked 154 of the 405 windows and found no marker in a judged
+rule. The 251 windows never checked hold a median of 3 signal wire shapes,
+against 3,356 in those checked, and remain unchecked by any DRC run.
