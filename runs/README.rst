@@ -28,6 +28,7 @@ signoff-05  40be2ad   whole, stopped (6)  +34.0     0           +10.3       n/a 
 signoff-06  addbf54   whole sign-off      +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
 release     4bdcfc7   whole, --release    +48.0     0           +10.0       n/a         0      39,839 (5)   51,875
 signoff-07  6591734   whole sign-off      +32.1     0           +9.8        n/a         0      39,839 (5)   50,810
+release     334ec97   whole, --release    +32.1     0           +9.8        n/a         0      39,839 (5)   50,810
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -74,6 +75,8 @@ Records
 * ``bench-time.rst``: the testbench's twelve runs brought under 40 s.
 * ``signoff-07.rst``: the whole run of record of release 1.0.1
   (``signoff-07-report.txt``, ``signoff.csv``).
+* ``release-1.0.1.rst``: the release run of 1.0.1, SIGNOFF PASS
+  (``release-1.0.1-report.txt``).
 
 The picture of the routed layout of signoff-07 is ``layout.png``, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
