@@ -458,6 +458,15 @@ addbf54: the port buffers beside the input pins and the scan enable repaired
 for slew on the routed wires. Neither change touched the RTL or the outline.
 The release commit and its whole sign-off run are named in the README.
 
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 keeps the RTL of release 1.0. Synthesis names the bits of eight
+interpolator arrays by row and bit, as the sign-off's rtl check reads the
+sources, which moved synthesis to 50,810 cells by the sign-off command's count
+(run signoff-07) and rebuilt the layout from it on the same outline. The
+release commit and its whole sign-off run are named in the README.
+
 Port budgets
 ~~~~~~~~~~~~
 
