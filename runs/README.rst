@@ -64,8 +64,7 @@ Records
   the surviving mutants.
 * ``signoff-05.rst``: a whole run stopped at the scan enable's slew miss.
 * ``signoff-06.rst``: the whole run of record of the closure, with the
-  project's own checks (``signoff-06-report.txt``, ``own-check-cases.txt``,
-  ``signoff.csv``).
+  project's own checks (``signoff-06-report.txt``).
 * ``integration-06.txt``: the Liberty-against-flat comparison of the
   integration check on the build of signoff-06.
 * ``release-1.0.rst``: the release run, SIGNOFF PASS
@@ -76,7 +75,8 @@ Records
 * ``signoff-07.rst``: the whole run of record of release 1.0.1
   (``signoff-07-report.txt``, ``signoff.csv``).
 * ``release-1.0.1.rst``: the release run of 1.0.1, SIGNOFF PASS
-  (``release-1.0.1-report.txt``).
+  (``release-1.0.1-report.txt``), and the own checks' damaged cases on its
+  build (``own-check-cases.txt``).
 
 The picture of the routed layout of signoff-07 is ``layout.png``, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
