@@ -363,9 +363,56 @@ eq_req_ready.
 Clock gating
 ------------
 
-Clock gates are ICG cells behind ``clock_gate``, with their test enable on
-``scan_en``. They stop the correlator lanes between passes, the interpolator's
-pipeline when no request is in flight, and the register file between writes.
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_L``) behind ``clock_gate``. Each
+gate's enable is latched while the clock is low, and its test enable is
+``scan_en``, so that every gate is open through scan shift. Every enable of a
+core gate in front of registers with a reset includes the synchronized reset,
+so a reset always reaches the registers behind a closed gate on the next edge.
+
+=====================  ============  ==========================================
+gate                   registers     enable
+=====================  ============  ==========================================
+``u_correlator``       lanes, which  a pass is running (``pass_on``)
+``u_lane_gate``        have no reset
+``u_interp``           pipeline      a request is in the port register or in
+``u_pipeline_gate``                  a pipeline stage, or an estimate is valid
+``u_registers``        register      a write is pending, or ``ahb_hresetn`` is
+``u_register_gate``    file          low
+``u_bank0`` to         SRAM clock    ``enable_q``, the SRAM's ``ce_in`` before
+``u_bank3``                          test mode, so that the SRAM sees exactly
+``u_clock_gate``                     the edges of its reads and writes,
+                                     the reset's zero fill included
+``u_extractor``        all but the   a carrier in the port register, a symbol
+``u_pipeline_gate``    port          event, a pilot in the decode stage, a
+                       register      queued, open or held bank access, a read
+                                     in flight, or a word in the smoothing
+                                     stages
+``u_detector``         the state,    a symbol event in the event registers, a
+``u_state_gate``       the pass      pass start, end or bin group, the
+                       tracking and  threshold multiply, or the offset divide
+                       the divide
+``u_config_sync``      core copy     a new copy is seen (``req_sync`` differs
+``u_copy_gate``                      from ``req_seen``)
+``u_status_sync``      holding       ``req`` equals ``ack_sync``
+``u_hold_gate``        register
+=====================  ============  ==========================================
+
+These stay on the free clock: the two stages of ``reset_sync``, the
+synchronizers and ``req``, ``req_seen`` and ``settle_count`` of the two copies,
+every port register, the extractor's copies of the epoch and the switch flags
+and ``fft_ready_q``, the detector's event registers, its carrier 0 decisions
+(``switch_due_q``, ``error_q``, ``offset_due_q`` and the switched position and
+center), its result wait and its offset port register, and the registers of the
+banks and the arbiter. A register behind a gate either holds its value while
+the gate is closed, or holds a value that nothing reads until the gate has
+opened again, so the ports see the same values in every cycle as without the
+gates. The configuration copy keeps its load enable at the data pin as well,
+so its crossing stays qualified there.
+
+The SRAM's Liberty charges its clock pin on every edge, whether ``ce_in`` is set
+or not, so the bank gates take the largest part of the saving. The read data
+stays in the read register, which loads only after a read, so a closed gate can
+never return a stale word.
 
 Sizes and budgets
 -----------------
@@ -466,6 +513,18 @@ interpolator arrays by row and bit, as the sign-off's rtl check reads the
 sources, which moved synthesis to 50,810 cells by the sign-off command's count
 (run signoff-07) and rebuilt the layout from it on the same outline. The
 release commit and its whole sign-off run are named in the README.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the RTL for power, for the reason given by the power split
+of release 1.0.1 (``runs/power-split-1.0.1.rst``, from the sign-off's power run
+of signoff-07): of 49.2 mW, the four SRAM clock pins took 11.4 mW whether a bank
+was enabled or not, while each bank was enabled in about a third of the cycles
+of the workload, and the extractor, the detector and the two copies kept 2,100
+registers clocked in every cycle while idle for most of it. The change adds the
+eight clock gates of "Clock gating" and no other function. Synthesis of it
+gives 50,553 cells, and the layout is rebuilt on the same outline.
 
 Port budgets
 ~~~~~~~~~~~~

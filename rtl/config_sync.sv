@@ -8,6 +8,7 @@ module config_sync #(
 
   input  logic             core_clk,
   input  logic             core_rst,
+  input  logic             scan_en,
   output logic [WIDTH-1:0] core_value
 );
 
@@ -62,7 +63,21 @@ module config_sync #(
     req_seen <= req_sync;
   end
 
-  always_ff @(posedge core_clk) begin
+  // the copy is clocked only when it loads or resets, and keeps its load enable so that the
+  // crossing stays qualified at the data pin too; the synchronizer and req_seen stay on the free clock
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = core_rst || req_sync != req_seen;
+
+  clock_gate u_copy_gate (
+    .clk         (core_clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (core_rst)
       core_value <= RESET_VALUE;
     else if (req_sync != req_seen)

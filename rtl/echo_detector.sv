@@ -3,6 +3,7 @@ module echo_detector #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic [7:0]          threshold,
   input  logic [7:0]          pre_span,
@@ -138,9 +139,23 @@ module echo_detector #(
   logic signed [8:0] offset_shift;
   logic [9:0]        offset_samples_q;
 
+  // clock gate
+  // the detector acts only on symbol and pass events and for a few cycles after them.
+  // The event registers, the carrier 0 decisions that are registered a cycle ahead, the
+  // result wait and the offset port register stay on the free clock.
+  logic state_enable;
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // threshold, one multiplier bit per cycle from the lsb
   // each step drops the bit that falls below the divide by 256, so limit ends as the floor of the quotient
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       multiply_count <= '0;
     end else if (pass_start) begin
@@ -156,7 +171,7 @@ module echo_detector #(
   end
 
   // pass start record
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (pass_start) begin
       pass_channel_q <= pass_channel;
       pass_full_q <= &mask_q[pass_channel];
@@ -191,14 +206,14 @@ module echo_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst)
       group_valid_q <= 1'b0;
     else
       group_valid_q <= bin_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (bin_valid) begin
       group_base_q <= bin_first;
       group_mark_q <= bin_mark;
@@ -238,7 +253,7 @@ module echo_detector #(
     max_next = group_valid_q && group_max_q > max_q ? group_max_q : max_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (pass_start) begin
       low_any_q <= 1'b0;
       high_any_q <= 1'b0;
@@ -311,7 +326,7 @@ module echo_detector #(
   assign start_offset = offset_due_q[start_channel];
   assign pending_set = start_apply && start_offset ? 4'b0001 << start_channel : 4'b0000;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       for (int ch = 0; ch < 4; ch++) begin
         epoch_q[ch] <= '0;
@@ -365,7 +380,7 @@ module echo_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (pass_end && pass_valid && pass_result) begin
       result_center_q[pass_channel_q] <= pass_center;
       result_earliest_q[pass_channel_q] <= earliest;
@@ -374,12 +389,15 @@ module echo_detector #(
       shift_q[quotient_channel_q] <= offset_shift;
   end
 
+  assign state_enable = rst || event_start_valid || event_end_valid || pass_start || bin_valid || group_valid_q
+                      || multiply_count != 4'd0 || pass_end || divide_valid_q || quotient_valid_q;
+
   // s = floor((2 (e - TARGET) + 1) / 3) is found as floor(v / 3) - 256 with v = 2 (e - TARGET) + 769,
   // which lies in 5 to 1535. The divide by 3 is a multiply by 683 / 2048, exact for v below 2048.
   assign divide_value = {divide_error_q, 1'b0} + 11'd769;
   assign offset_shift = quotient_q - 9'd256;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       divide_valid_q <= 1'b0;
       quotient_valid_q <= 1'b0;
@@ -389,7 +407,7 @@ module echo_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     divide_channel_q <= start_channel;
     divide_error_q <= start_error;
     quotient_channel_q <= divide_channel_q;

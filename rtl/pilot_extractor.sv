@@ -1,6 +1,7 @@
 module pilot_extractor (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         running,
 
   input  logic         fft_valid,
@@ -64,6 +65,20 @@ module pilot_extractor (
     in_im <= fft_im;
   end
 
+  // clock gate
+  // the port register, the copies of the detector's state and fft_ready_q stay on the free
+  // clock. Everything else holds still or holds a value that nothing reads while no carrier,
+  // pilot or bank access is in flight.
+  logic       pipeline_enable;
+  logic       pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // symbol events
   logic in_start;
   logic in_end;
@@ -71,7 +86,7 @@ module pilot_extractor (
   assign in_start = in_valid & (in_carrier == 13'd0);
   assign in_end = in_valid & (in_carrier == 13'd5616);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       sym_start_valid <= 1'b0;
       sym_end_valid <= 1'b0;
@@ -107,7 +122,7 @@ module pilot_extractor (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       prbs <= 11'h7ff;
     else if (in_valid)
@@ -165,7 +180,7 @@ module pilot_extractor (
   assign start_epoch = epoch_near[2*in_channel +: 2] + 2'(switch_due_near[in_channel]);
   assign in_epoch = in_start ? start_epoch : symbol_epoch;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       symbol_epoch <= 2'd0;
     else if (in_start)
@@ -184,7 +199,7 @@ module pilot_extractor (
   logic [17:0] pilot_triple_re;
   logic [17:0] pilot_triple_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       pilot_valid <= 1'b0;
     else
@@ -253,7 +268,7 @@ module pilot_extractor (
   logic [DEPTH-1:0] flight_select [3];
   logic [1:0]       flight_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       flight_valid <= 3'b000;
     else
@@ -271,7 +286,7 @@ module pilot_extractor (
   logic [17:0]      fetch_ls_re;
   logic [17:0]      fetch_ls_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       fetch_valid <= 1'b0;
     else
@@ -295,7 +310,7 @@ module pilot_extractor (
   logic [18:0]      delta_re;
   logic [18:0]      delta_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       delta_valid <= 1'b0;
     else
@@ -325,7 +340,7 @@ module pilot_extractor (
   assign round_bits_re = {delta_re[6:0], 1'b0};
   assign round_bits_im = {delta_im[6:0], 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst)
       scale_valid <= 1'b0;
     else
@@ -376,7 +391,7 @@ module pilot_extractor (
   end
 
   // queue control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       held <= 1'b0;
       queue_ready <= '0;
@@ -401,7 +416,7 @@ module pilot_extractor (
   end
 
   // an entry holds its estimate until the smoothed word replaces it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pilot_valid && queue_tail[i])
         queue[i] <= '{bank: pilot_phase, address: {pilot_channel, pilot_row}, epoch: pilot_epoch, re: pilot_ls_re, im: pilot_ls_im};
@@ -411,6 +426,10 @@ module pilot_extractor (
       end
     end
   end
+
+  assign pipeline_enable = rst || in_valid || sym_start_valid || sym_end_valid || pilot_valid || held
+                         || queued_count != 3'd0 || open_count != 2'd0 || flight_valid != 3'b000
+                         || fetch_valid || delta_valid || scale_valid || queue_ready != '0;
 
   // count the pilots of the queue, the decode stage and the port register, and take the carrier
   // accepted at this edge as a pilot too, so that the queue can never overflow

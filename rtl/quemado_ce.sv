@@ -109,6 +109,7 @@ module quemado_ce #(
     .fabric_value (config_fabric),
     .core_clk     (core_clk),
     .core_rst     (rst),
+    .scan_en      (scan_en),
     .core_value   (config_core)
   );
 
@@ -117,6 +118,7 @@ module quemado_ce #(
   ) u_status_sync (
     .core_clk     (core_clk),
     .core_rst     (rst),
+    .scan_en      (scan_en),
     .core_value   (status_core),
     .fabric_clk   (fabric_clk),
     .fabric_rst   (~ahb_hresetn),
@@ -158,6 +160,7 @@ module quemado_ce #(
   pilot_extractor u_extractor (
     .clk               (core_clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .running           (running),
     .fft_valid         (fft_valid),
     .fft_ready_q       (fft_ready_q),
@@ -225,6 +228,7 @@ module quemado_ce #(
   ) u_detector (
     .clk               (core_clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .threshold         (config_core[10:3]),
     .pre_span          (config_core[18:11]),
     .target            (config_core[26:19]),
@@ -310,6 +314,7 @@ module quemado_ce #(
   pilot_bank u_bank0 (
     .clk       (core_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[0]),
     .we        (bank_we[0]),
     .addr      (bank_addr[10:0]),
@@ -320,6 +325,7 @@ module quemado_ce #(
   pilot_bank u_bank1 (
     .clk       (core_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[1]),
     .we        (bank_we[1]),
     .addr      (bank_addr[21:11]),
@@ -330,6 +336,7 @@ module quemado_ce #(
   pilot_bank u_bank2 (
     .clk       (core_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[2]),
     .we        (bank_we[2]),
     .addr      (bank_addr[32:22]),
@@ -340,6 +347,7 @@ module quemado_ce #(
   pilot_bank u_bank3 (
     .clk       (core_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (bank_en[3]),
     .we        (bank_we[3]),
     .addr      (bank_addr[43:33]),

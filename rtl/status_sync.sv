@@ -5,6 +5,7 @@ module status_sync #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic             core_rst,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] core_value,
 
   input  logic             fabric_clk,
@@ -33,9 +34,21 @@ module status_sync #(
     core_value_q <= core_value;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (req == ack_sync)
-      hold <= core_value_q;
+  // the holding register is clocked only in the cycle that it loads
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = req == ack_sync;
+
+  clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= core_value_q;
   end
 
   always_ff @(posedge core_clk) begin
