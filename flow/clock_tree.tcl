@@ -50,18 +50,28 @@ foreach bterm [[block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
 
-# bank clock pins off the tree
-# the tree builder would give the SRAMs a macro tree of their own, balanced apart from the
-# registers, so they are taken off before it and hung on the register tree after it
-set bank_pins {}
+# bank clock gates off the tree
+# each SRAM is clocked through the gate of its own bank. The tree builder would balance
+# that gate's lone SRAM apart from the registers, so the gate is taken off before the tree
+# and hung on the register tree after it
+set bank_gates {}
 foreach inst [bank_macros] {
-  set pin [$inst findITerm $::env(BANK_CLOCK_PIN)]
-  set net [$pin getNet]
+  set net [[$inst findITerm $::env(BANK_CLOCK_PIN)] getNet]
   if {$net eq "NULL"} {
     error "[$inst getName] has no clock"
   }
-  puts "bank [$inst getName] taken off clock net [$net getName]"
-  lappend bank_pins $pin
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [$net getITerms]] != 2} {
+    error "[$inst getName] is not clocked by a gate of its own on [$net getName]"
+  }
+  set pin [$gate findITerm CLK]
+  puts "bank [$inst getName] gate [$gate getName] taken off clock net [[$pin getNet] getName]"
+  lappend bank_gates [list $inst $pin]
   $pin disconnect
 }
 
@@ -75,11 +85,12 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# bank clock pins onto the register tree
-# each SRAM takes the leaf net of the nearest register of its own bank, which is one of
-# the address and data registers that launch into it
-foreach pin $bank_pins {
-  set inst [$pin getInst]
+# bank clock gates onto the register tree
+# each gate takes the leaf net of the nearest register of its own bank, which is one of
+# the address and data registers that launch into the SRAM
+foreach pair $bank_gates {
+  lassign $pair inst pin
+  set gate [$pin getInst]
   set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
   lassign [pin_center $pin] pin_x pin_y
   set nearest ""
@@ -96,24 +107,32 @@ foreach pin $bank_pins {
     }
   }
   if {$nearest eq ""} {
-    error "no register of ${prefix} found for [$inst getName]"
+    error "no register of ${prefix} found for [$gate getName]"
   }
   set leaf [[$nearest findITerm CLK] getNet]
   $pin connect $leaf
 
-  # the SRAM pin gets a buffer of its own beside the leaf's driver, so that its wire, up to
-  # 70 um long, slows no register on the leaf past the clock-pin slew limit
+  # the gate gets a buffer of its own beside the leaf's driver, so that its wire slows no
+  # register on the leaf past the clock-pin slew limit
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
   lassign [inst_box $driver] x0 y0 x1 y1
-  insert_buffer -load_pins [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] \
+  insert_buffer -load_pins [get_pins [$gate getName]/CLK] \
     -buffer_cell [lindex [env_list CTS_BUFFERS] end] -location [list $x0 $y0] \
     -buffer_name bank_clock_buffer -net_name bank_clock_net
-  puts [format "bank %s joined to %s beside %s, %.1f um away, through a buffer at %.1f %.1f" \
-    [$inst getName] [$leaf getName] [$nearest getName] $best $x0 $y0]
+  puts [format "bank %s gate %s joined to %s beside %s, %.1f um away, through a buffer at %.1f %.1f" \
+    [$inst getName] [$gate getName] [$leaf getName] [$nearest getName] $best $x0 $y0]
+
+  # the gate is a weak cell, so it moves beside the SRAM's clock pin and drives it through a
+  # buffer of its own; the placer had put it by its enable register, up to 80 um from the pin
+  lassign [pin_center [$inst findITerm $::env(BANK_CLOCK_PIN)]] macro_x macro_y
+  $gate setLocation [to_dbu $macro_x] [to_dbu $macro_y]
+  insert_buffer -load_pins [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] \
+    -buffer_cell [lindex [env_list CTS_BUFFERS] end] -location [list $macro_x $macro_y] \
+    -buffer_name bank_pin_buffer -net_name bank_pin_net
 }
 
 # legalize the tree
