@@ -57,8 +57,10 @@ include scripts/checks.mk
 include scripts/faults.mk
 include scripts/integration.mk
 include scripts/clock.mk
+include scripts/power.mk
 include scripts/sram.mk
 include scripts/mutant_formal.mk
+include scripts/gating.mk
 -include tools/mutants.mk
 
 .PHONY: synth register-names equiv equiv-placed bench early signoff ci ci-bench ci-flow routed-picture clean FORCE
@@ -93,7 +95,8 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases scan-shift scan-shift-cases
+ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
+    gating gating-cases
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE
