@@ -30,6 +30,11 @@ reason = "scan chains are swapped in and stitched after synthesis, and test_mode
 [power]
 workload = "test=workload"
 
+# release 1.1 recovers power by clock gating, from 49.2 mW in release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 41.0
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
