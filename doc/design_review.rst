@@ -194,3 +194,97 @@ Later findings
      - test=overwrite, which moves its carrier 0 one edge at a time until
        the probes bracket the two-cycle wait after the store, and fails on the
        RTL before the fix
+
+Clock-gating review
+-------------------
+
+The clock-gating plan of release 1.1 (specification, "Clock gating") was
+reviewed by reading against the requirements, with cases at resets, mode
+changes and limits worked through each gate. Every finding is answered by a
+test that was seen failing on a broken version (``make gating-cases``) or by
+a sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A core reset asserted while the extractor, the detector or the
+       configuration copy is idle would find the gate closed, and the
+       registers would keep a stale state (an epoch, a mask bit, a queue
+       pointer) into the next run.
+     - high
+     - Every enable in front of registers with a reset includes the
+       synchronized reset, so the first reset edge reaches them.
+     - ``make gating-reset``: the three gates are shown closed with state
+       away from reset, and each group is at its reset value after the first
+       reset edge; it fails with the reset term taken out of any one enable
+   * - G2
+     - A bank clock gated on the arbiter's ``en`` instead of the registered
+       ``enable_q`` opens one cycle early, so the SRAM samples the previous
+       address and the read register takes a word from the wrong row or an
+       old one.
+     - high
+     - The gate's enable is ``enable_q``, the same register as ``ce_in``, so
+       the SRAM sees exactly the edges of its accesses, the reset's zero fill
+       and the extractor's read-modify-write included. The read register loads
+       only after a read.
+     - ``make gating-lockstep``: a monitor in every bank checks each edge with
+       ``ce_in`` for a macro clock edge and each read against a shadow of the
+       bank; it fails on the early enable
+   * - G3
+     - A synchronizer stage or ``req_seen`` behind a gate would miss a toggle
+       while closed, and the copy would never complete.
+     - high
+     - Only the copy and the holding register are gated. The synchronizers,
+       ``req`` and ``req_seen`` stay on the free clock, and the configuration
+       copy keeps its load enable at the data pin, so the crossing remains
+       qualified as the sign-off configuration states.
+     - ``make gating-netlist`` on the synthesized and final netlists; it
+       fails on a netlist with a synchronizer moved behind a gate. The
+       sign-off's crossings check judges the schemes.
+   * - G4
+     - A gate without its test enable blocks scan shift for its group.
+     - medium
+     - Every gate's test enable is ``scan_en``.
+     - ``make gating-netlist`` fails on a gate with its test enable tied low;
+       ``make scan-shift`` and ``make scan-shift-final`` shift every chain
+       through the gates
+   * - G5
+     - The detector's carrier 0 decisions are registered a cycle ahead from
+       the configuration (``target``, ``tolerance``). Behind the gate they
+       would keep a decision from an old configuration written while the
+       detector was idle.
+     - medium
+     - Those registers, the result wait, the event registers and the offset
+       port register stay on the free clock.
+     - ``make gating-lockstep``: outputs equal to release 1.0.1 in every
+       cycle of the twelve bench runs; it fails with ``quotient_valid_q`` taken
+       out of the detector's enable
+   * - G6
+     - The extractor reads its copy of the detector's epoch at carrier 0. A
+       gated copy would still hold the epoch from before a switch.
+     - medium
+     - The copy of the epoch and the switch flags, ``fft_ready_q`` and the
+       port register stay on the free clock.
+     - ``make gating-lockstep``, as G5
+   * - G7
+     - A gated port register would arrive later than the other port registers
+       and break the port budgets, which count from the mean arrival.
+     - medium
+     - No port register is behind a gate.
+     - the sign-off's clocks check (port registers near the mean), ``make
+       clock-tree``
+   * - G8
+     - In test mode the banks are disabled, but a gate open through
+       ``scan_en`` still clocks the SRAM.
+     - low
+     - ``ce_in`` stays low in test mode, so the clocked SRAM neither reads
+       nor writes, as in release 1.0.1.
+     - reading of ``pilot_bank`` only; no test of the project drives the
+       SRAM in test mode
