@@ -216,7 +216,12 @@ dict for {name tree} $trees {
       [get_full_name $pin] [insertion_delay $pin] [expr {[insertion_delay $pin] - $mean}]]
   }
   foreach pin [dict get $tree gate_pins] {
-    puts [format "INFO %s gate %s at %.1f ps" $name [get_full_name $pin] [insertion_delay $pin]]
+    set block [[[ord::get_db] getChip] getBlock]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    set microns [expr {double([$block getDefUnits])}]
+    puts [format "INFO %s gate %s at %.1f ps, placed at %.1f %.1f um" $name [get_full_name $pin] \
+      [insertion_delay $pin] [expr {$x / $microns}] [expr {$y / $microns}]]
   }
   dict set results $name [dict create period [dict get $tree period] registers $registers \
     srams $srams port_registers $ports gates [dict get $tree gates] \
