@@ -21,6 +21,7 @@ SLICE_COLOR = "#000000"
 PIN_COLOR = "#202020"
 STRAP_COLORS = {"VDD": "#d00000", "VSS": "#0030d0"}
 DIE_COLOR = "#404040"
+GATE_COLOR = "#000000"
 
 IMAGE_WIDTH = 200
 PIN_MARK = 3.0
@@ -28,6 +29,7 @@ TEXT_HEIGHT = 3.6
 PIN_MARK_WIDTH = 0.25
 CELL_GROW = 0.25
 STRAP_WIDTH = 0.5
+GATE_MARK = 6.0
 
 
 def setting(name):
@@ -246,13 +248,17 @@ def main(def_file, image_file):
     pin_layer = picture.layer(23, 0)
     strap_layers = {net: picture.layer(24 + index, 0) for index, net in enumerate(STRAP_COLORS)}
     die_layer = picture.layer(30, 0)
+    gate_layer = picture.layer(32, 0)
     legend_text_layer = picture.layer(31, 0)
 
     group_boxes = [[] for group in UNIT_GROUPS]
     group_counts = [0] * len(UNIT_GROUPS)
     unit_counts = {}
     banks = []
+    gates = []
     for name, master in cells.items():
+        if master.startswith("ICG"):
+            gates.append(boxes[name].center())
         if classes[master] == "BLOCK":
             banks.append((name, boxes[name]))
             continue
@@ -276,6 +282,12 @@ def main(def_file, image_file):
         glyphs = text_region(label, db.Point(0, 0), TEXT_HEIGHT * 1000)
         shift = box.center() - glyphs.bbox().center()
         canvas.shapes(sram_text_layer).insert(glyphs.moved(shift.x, shift.y))
+
+    # clock gates as open squares larger than the cell, which is too small to see
+    half_gate = int(GATE_MARK * 500)
+    for center in gates:
+        canvas.shapes(gate_layer).insert(db.Box(center.x - half_gate, center.y - half_gate,
+                                                center.x + half_gate, center.y + half_gate))
 
     # slice outlines, from the regions that the placement script wrote
     regions = read_regions(text)
@@ -330,6 +342,7 @@ def main(def_file, image_file):
     entries = [(label, layer) for (label, color, patterns), layer in zip(UNIT_GROUPS, group_layers)]
     entries.append(("SRAM", sram_layer))
     entries.append(("slice", slice_layer))
+    entries.append(("clock gate", gate_layer))
     entries += [(f"{net} strap", layer) for net, layer in strap_layers.items()]
     row_pitch = int(2.2 * TEXT_HEIGHT * 1000)
     swatch = int(TEXT_HEIGHT * 1000)
@@ -371,6 +384,7 @@ def main(def_file, image_file):
     for net, layer in strap_layers.items():
         show(layer, STRAP_COLORS[net], pattern=2, width=0, transparent=True)
     show(slice_layer, SLICE_COLOR, pattern=1)
+    show(gate_layer, GATE_COLOR, pattern=1, width=2)
     show(pin_layer, PIN_COLOR, width=0)
     show(die_layer, DIE_COLOR, pattern=1)
     show(legend_text_layer, "#000000", width=0)
@@ -381,7 +395,7 @@ def main(def_file, image_file):
     view.save_image_with_options(image_file, IMAGE_WIDTH, height, 1, 3, 1,
                                  target.to_dtype(picture.dbu), False)
 
-    print(f"{len(cells)} instances, {len(banks)} SRAMs, {len(slices)} slices, "
+    print(f"{len(cells)} instances, {len(banks)} SRAMs, {len(gates)} clock gates, {len(slices)} slices, "
           f"pins {' '.join(f'{edge} {count}' for edge, count in pin_edges.items())}, "
           f"straps {' '.join(f'{net} {count}' for net, count in strap_counts.items())}")
     for (label, color, patterns), count in zip(UNIT_GROUPS, group_counts):
