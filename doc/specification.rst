@@ -369,33 +369,41 @@ gate's enable is latched while the clock is low, and its test enable is
 core gate in front of registers with a reset includes the synchronized reset,
 so a reset always reaches the registers behind a closed gate on the next edge.
 
-=====================  ============  ==========================================
-gate                   registers     enable
-=====================  ============  ==========================================
-``u_correlator``       lanes, which  a pass is running (``pass_on``)
-``u_lane_gate``        have no reset
-``u_interp``           pipeline      a request is in the port register or in
-``u_pipeline_gate``                  a pipeline stage, or an estimate is valid
-``u_registers``        register      a write is pending, or ``ahb_hresetn`` is
-``u_register_gate``    file          low
-``u_bank0`` to         SRAM clock    ``enable_q``, the SRAM's ``ce_in`` before
-``u_bank3``                          test mode, so that the SRAM sees exactly
-``u_clock_gate``                     the edges of its reads and writes,
-                                     the reset's zero fill included
-``u_extractor``        all but the   a carrier in the port register, a symbol
-``u_pipeline_gate``    port          event, a pilot in the decode stage, a
-                       register      queued, open or held bank access, a read
-                                     in flight, or a word in the smoothing
-                                     stages
-``u_detector``         the state,    a symbol event in the event registers, a
-``u_state_gate``       the pass      pass start, end or bin group, the
-                       tracking and  threshold multiply, or the offset divide
-                       the divide
-``u_config_sync``      core copy     a new copy is seen (``req_sync`` differs
-``u_copy_gate``                      from ``req_seen``)
-``u_status_sync``      holding       ``req`` equals ``ack_sync``
-``u_hold_gate``        register
-=====================  ============  ==========================================
+=====================  =========  ====================================  ======
+gate                   registers  enable                                duty
+=====================  =========  ====================================  ======
+``u_correlator``       1,053      a pass is running (``pass_on``); the  98.8%
+``u_lane_gate``                   lanes have no reset
+``u_interp``           2,928      a request is in the port register or  98.8%
+``u_pipeline_gate``               in a pipeline stage, or an estimate
+                                  is valid
+``u_registers``        319        a write is pending, or                0.0%
+``u_register_gate``               ``ahb_hresetn`` is low
+``u_bank0`` to         the SRAM   ``enable_q``, the SRAM's ``ce_in``    33.2 to
+``u_bank3``                       before test mode, so that the SRAM    33.9%
+``u_clock_gate``                  sees exactly the edges of its reads
+                                  and writes, the reset's zero fill
+                                  included
+``u_extractor``        584        a carrier in the port register, a     3.4%
+``u_pipeline_gate``               symbol event, a pilot in the decode
+                                  stage, a queued, open or held bank
+                                  access, a read in flight, or a word
+                                  in the smoothing stages
+``u_detector``         752        a symbol event in the event           0.1%
+``u_state_gate``                  registers, a pass start, end or bin
+                                  group, the threshold multiply, or
+                                  the offset divide
+``u_config_sync``      319        a new copy is seen (``req_sync``      12.4%
+``u_copy_gate``                   differs from ``req_seen``)
+``u_status_sync``      102        ``req`` equals ``ack_sync``           12.4%
+``u_hold_gate``
+=====================  =========  ====================================  ======
+
+The registers are counted behind each gate in the synthesized netlist, and
+the duty is the share of cycles with the enable high in ``test=workload``
+(``make gating-lockstep``). Of the 7,720 registers, 6,057 (78.5%) are behind a
+gate, 1,757 of them behind the four gates of release 1.1. All but
+``u_registers`` are in the core_clk domain.
 
 These stay on the free clock: the two stages of ``reset_sync``, the
 synchronizers and ``req``, ``req_seen`` and ``settle_count`` of the two copies,
@@ -413,6 +421,12 @@ The SRAM's Liberty charges its clock pin on every edge, whether ``ce_in`` is set
 or not, so the bank gates take the largest part of the saving. The read data
 stays in the read register, which loads only after a read, so a closed gate can
 never return a stale word.
+
+Two other measures were weighed against the split and not taken. The leakage
+of the standard cells was 0.14 mW at TT in release 1.0.1, so trading SLVT cells
+for slower ones would recover little. The correlator lanes run in 98.8% of the
+workload's cycles and stall only where a bank is taken, so isolating their
+multiplier operands while stalled would act on few cycles.
 
 Sizes and budgets
 -----------------
