@@ -14,7 +14,8 @@ Views
 each corner in a session of its own, so that no corner's delays reach another
 corner's view. The small views are committed under ``views/``, and the sign-off
 run holds them equal to the ones just built. The figures of the layout in these
-notes come from run signoff-07, a clean checkout of commit 6591734.
+notes come from run signoff-08, a clean checkout of commit 5001f93, unless a
+paragraph names another run.
 
 ==========================  =========  ===========================================
 view                        committed  made from the routed database by
@@ -67,32 +68,32 @@ parasitics and, very slightly, in the sinks:
                 sign-off (SDC views)                    own (comment, ``make clock-tree``)
 ==============  ======================================  ======================================
 sinks           6,926 core_clk and 795 fabric_clk       6,926 core_clk and 794 fabric_clk
-                registers, the scan lockup latch        flip-flops; the view session also
-                included; no SRAM and no clock gate     counts the four SRAM clock pins
+                registers, the scan lockup latch        flip-flops
+                included; no SRAM and no clock gate
 parasitics      the sign-off's extraction of the final  the flow's extraction, as in the SPEF
                 DEF (open extractor)                    views
-core_clk SS     319.3 ps                                307.9 ps
-core_clk FF     195.6 ps                                186.0 ps
-fabric_clk SS   211.7 ps                                207.5 ps
-fabric_clk FF   132.9 ps                                128.7 ps
+core_clk SS     323.2 ps                                311.5 ps
+core_clk FF     200.5 ps                                190.1 ps
+fabric_clk SS   268.2 ps                                256.8 ps
+fabric_clk FF   164.8 ps                                155.0 ps
 ==============  ======================================  ======================================
 
-The parasitics make the difference. The open extractor couples the clock nets
-more than the flow's extraction (934,308 coupling capacitors against 463,307 on
-the whole block), and gives the first three nets of the core_clk tree 2 to 12%
-more capacitance.
-Measured by the router's timer on the sign-off's SPEF, the mean of core_clk at
-SS is 319.3 ps, and on the flow's SPEF 307.9 ps. The four SRAM clock pins add
-0.03 ps of that, and the two timers read the same pins within 0.2 ps.
+The parasitics make the difference. In run signoff-07 (release 1.0.1) the open
+extractor coupled the clock nets more than the flow's extraction (934,308
+coupling capacitors against 463,307 on the whole block), and gave the first
+three nets of the core_clk tree 2 to 12% more capacitance. Measured by the
+router's timer on the sign-off's SPEF, the mean of core_clk at SS was then
+319.3 ps, and on the flow's SPEF 307.9 ps, and the two timers read the same
+pins within 0.2 ps. That comparison was not repeated on signoff-08.
 
 The shift views carry the functional arrival. With ``scan_en`` held at 1, the
 kit's clock gate passes no rising edge in the open timer, so a shift-mode
-measurement there loses the 3,981 core_clk registers behind the gates (2,945
-sinks remain). The sign-off times them, and its shift-mode means equal its
-functional ones within 0.01 ps, because the tree is the same.
+measurement there loses the 5,738 core_clk registers behind the gates. The
+sign-off times them, and its shift-mode means equal its functional ones,
+because the tree is the same.
 
 The Liberty models and the SPEF views stay on the flow's extraction. Their
-clock tree paths therefore read the core_clk tree about 11 ps earlier at SS
+clock tree paths therefore read the core_clk tree about 12 ps earlier at SS
 (10 ps at FF) than the arrival in the SDC views, and flat timing of the top on
 the SPEF views does the same.
 
@@ -111,29 +112,26 @@ cell lies on the part of the tree that launch and capture share, and the
 removal of reconvergence pessimism gives it back: the model's session reads
 the same register slacks with the driver and without it.
 
-=======  ========  ===============================  ===============================  ==============================
-corner   model     set in the model by              sign-off, worst register path    sign-off, worst core_clk path
-=======  ========  ===============================  ===============================  ==============================
-SS       916.9 ps  ``im_cos[28]`` of correlator     908.9 ps, the same register      the same
-                   lane 1, 24.1 ps of slack
-FF       539.1 ps  ``rerot_term_re[0][29]``,        536.0 ps, the same register      601.5 ps, ``eq_req_valid``
-                   401.9 ps of slack                                                 input
-=======  ========  ===============================  ===============================  ==============================
+=======  ========  =============================================
+corner   model     sign-off, run signoff-08
+=======  ========  =============================================
+SS       918.0 ps  909.6 ps, the worst path of all, from
+                   ``cos_q[1]`` to ``im_cos[17]`` of correlator
+                   lane 1 (+31.4 ps of slack)
+FF       528.7 ps  the worst core_clk path is the ``eq_req_valid``
+                   input (+326.9 ps); the worst register path was
+                   not measured separately for this run
+=======  ========  =============================================
 
-At FF the worst core_clk path of run signoff-07 (339.5 ps of slack) runs from
-the ``eq_req_valid`` input to the interpolator's request register
-(``u_interp.request_carrier[11]``), with 376 ps of the period outside the
-block. It does not bound the block's period, since the model carries it as the
-setup arc of ``eq_req_valid``. The worst register path there needs 536.0 ps, so
-the model's 539.1 ps promises nothing that the block does not meet.
-
-At both corners the model and the sign-off end their worst register path at
-the same register, and the model asks more (8.0 ps at SS, 3.1 ps at FF). The
-parasitics make nearly all of that difference. On the sign-off's SPEF the
-router's timer reads 909.2 ps at SS and 536.1 ps at FF, and at SS the two
-timers read the slack of ``u_correlator.g_lane[1].u_lane.im_cos[28]`` within
-0.4 ps of each other. Both models err on the safe side and are left as they
-are.
+At SS the model asks 8.4 ps more than the worst path that the sign-off finds
+in the block, so it promises nothing that the block does not meet. In run
+signoff-07 (release 1.0.1) the model and the sign-off ended their worst
+register path at the same register at both corners, and the router's timer on
+the sign-off's SPEF came within 0.3 ps of the sign-off, so the difference is the
+parasitics. That comparison, and the FF worst register path, were not repeated
+on signoff-08. At FF the worst core_clk path runs from the ``eq_req_valid``
+input, with 376 ps of the period outside the block, and the model carries it as
+the setup arc of that input.
 
 Crossings
 ~~~~~~~~~
@@ -177,9 +175,9 @@ its layer's tracks, with the DEF's layer and shape. A stand-in top then
 registers every east and west port outside the block in a flip-flop of its own,
 with the rest of each period as its budget, and is timed at SS and at FF twice:
 once with the block's Liberty model, and once flat with the block's netlist and
-SPEF. The two must agree within 5 ps on every port path. In run signoff-07
-the largest difference was 0.61 ps at SS (setup, ``eq_req_ready``) and
-0.47 ps at FF (setup, ``offset_valid``). Before the input buffers were placed
+SPEF. The two must agree within 5 ps on every port path. In run signoff-08
+the largest difference was 0.62 ps at SS and 0.48 ps at FF (setup, both at
+``eq_est_valid``). Before the input buffers were placed
 beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
 model gives an input's wire as one lumped load.
 
@@ -198,7 +196,8 @@ buffer or an inverter, so the load that a neighbor's driver sees is one cell's
 input and the pin's own wire. The Liberty model gives that load as a lumped
 capacitance, which is accurate only while the first cell is close. The buffers
 of the east and west inputs are placed within 5 um of their pins, and those of
-the south inputs 11 to 14 um from theirs.
+the south inputs 11 to 14 um from theirs (measured in run signoff-07, not
+again since).
 
 Signals are routed inside the macro on M1 to M7 only. The LEF blocks M1 to M7
 over the whole block and gives the M8 straps as obstructions, so the top
@@ -211,10 +210,18 @@ The block's supply pins are its M9 straps, VDD and VSS, eight of each, which
 the top joins to its own grid. Below them, M8 straps and stacked vias reach the
 M1 and M2 rails and the banks' M4 supply pins. The static IR-drop budget of 2%
 per rail is the block's own share, and the top's drop adds to it. In run
-signoff-07 the static drop was 1.35% on VDD and 1.33% on VSS, with the supplies
+signoff-08 the static drop was 0.81% on VDD and 0.69% on VSS, with the supplies
 ideal at the M9 pins, and the power on the sustained workload at TT was
-49.2 mW, of which 24.1 mW in the four SRAMs (their Liberty values, an
-estimate).
+38.8 mW, of which 16.4 mW in the four SRAMs (their Liberty values and the
+fixed 3.0 mW a bank of the limits, an estimate).
+
+Each SRAM is clocked through a clock gate that opens only in the cycles in
+which the bank is enabled, about a third of the workload's cycles. This takes
+the SRAMs' clock-pin power from 11.4 mW to 3.8 mW (``runs/power-split-1.1.rst``).
+That saving is the kit's SRAM model, whose Liberty charges 1.345 pJ to every
+clock edge whether ``ce_in`` is set or not. A real SRAM's Liberty charges less
+to an edge without ``ce_in``, so with a real SRAM the bank gates save less, and
+the block's figure should be taken again with its views.
 
 Clocks and resets
 -----------------
@@ -227,30 +234,52 @@ against the other.
 
 The project's clock tree measurement (``make clock-tree``) gives these
 insertion delays from the clock port on the extracted wires of the routed
-block, midway between early and late arrival (run signoff-07, in ps):
+block, midway between early and late arrival (run signoff-08, in ps):
 
 ==========  ===================  ======  =======  ======  ======  =======  ======
 clock       sinks                SS min  SS mean  SS max  FF min  FF mean  FF max
 ==========  ===================  ======  =======  ======  ======  =======  ======
-core_clk    6,926 registers      294.6   307.9    318.3   178.7   185.9    192.3
-core_clk    4 SRAM clock pins    347.0   354.9    361.3   212.0   217.3    221.1
-core_clk    116 port registers   300.0   305.9    316.5   178.7   185.4    191.2
-fabric_clk  794 registers        202.8   207.5    217.9   121.5   128.7    140.1
+core_clk    6,926 registers      301.1   311.5    323.0   183.6   190.1    199.1
+core_clk    4 SRAM clock pins    394.4   409.3    426.8   237.7   247.7    259.9
+core_clk    116 port registers   304.5   310.5    317.4   184.8   188.2    191.6
+fabric_clk  794 registers        248.2   256.8    265.9   148.6   155.0    162.0
 ==========  ===================  ======  =======  ======  ======  =======  ======
 
-The skew among the core_clk registers is 23.7 ps at SS and 13.6 ps at FF, and
-among the fabric_clk registers 15.1 ps and 18.6 ps. The core_clk port
-registers lie between 7.8 ps before and 8.7 ps after the mean at SS, and
-within 7.2 ps of it at FF, well inside 5% of the period (47 ps). The SRAM
-clock pins arrive 39 to 53 ps after the register mean at SS, because each has
-a buffer of its own after its leaf; that stays inside the block. The core_clk
-tree holds 347 buffers and two clock gates (the correlator lanes and the
-interpolator pipeline), the fabric_clk tree 67 buffers and the register gate.
-The fabric_clk register gate (``u_registers.u_register_gate``) is clocked 102 ps
-before the mean at SS, and its enable comes from the AHB ports, so those port
-paths have that much less of the period than their budget suggests. The
+The skew among the core_clk registers is 21.9 ps at SS and 15.5 ps at FF, and
+among the fabric_clk registers 17.7 ps and 13.4 ps. The core_clk port
+registers lie between 7.0 ps before and 5.9 ps after the mean at SS, and
+within 5.3 ps of it at FF, well inside 5% of the period (47 ps). The core_clk
+tree holds 417 buffers and ten clock gates, the fabric_clk tree 53 buffers and
+the register gate. No port register is behind a gate.
+
+Each SRAM is clocked through its bank's gate, which stands beside the SRAM's
+clock pin with a buffer of its own after it, and is itself fed from a leaf of
+the register tree through a buffer. The SRAM clock pins therefore arrive 83 to
+115 ps after the register mean at SS (48 to 70 ps at FF); that stays inside the
+block, where the hold repair gives the SRAM inputs their margin. The gates and
+their places (lower left corner, um) are:
+
+=================================  ================  ==========  ==========
+gate                               place             CLK, SS     CLK, FF
+=================================  ================  ==========  ==========
+``u_bank0.u_clock_gate``           23.7, 11.3        331.3 ps    201.9 ps
+``u_bank1.u_clock_gate``           62.5, 11.6        332.9 ps    203.1 ps
+``u_bank2.u_clock_gate``           23.7, 443.1       358.0 ps    220.6 ps
+``u_bank3.u_clock_gate``           64.6, 443.1       363.3 ps    225.2 ps
+``u_extractor.u_pipeline_gate``    43.4, 55.4        198.8 ps    125.5 ps
+``u_config_sync.u_copy_gate``      38.0, 135.3       159.0 ps    100.1 ps
+``u_status_sync.u_hold_gate``      42.9, 223.0       159.0 ps    98.9 ps
+``u_interp.u_pipeline_gate``       39.4, 239.5       128.5 ps    81.7 ps
+``u_correlator.u_lane_gate``       43.0, 300.0       189.6 ps    119.6 ps
+``u_detector.u_state_gate``        41.8, 354.8       198.2 ps    124.9 ps
+``u_registers.u_register_gate``    42.7, 10.8        164.0 ps    101.8 ps
+=================================  ================  ==========  ==========
+
+The fabric_clk register gate (``u_registers.u_register_gate``) is clocked
+93 ps before the mean at SS, and its enable comes from the AHB ports, so those
+port paths have that much less of the period than their budget suggests. The
 sign-off command's own mean arrivals, which its port budgets use, read about
-11 ps later than these at SS (319.3 ps for core_clk).
+12 ps later than these at SS (323.2 ps for core_clk, 268.2 ps for fabric_clk).
 
 Every port is registered inside the block. The constraints give each port an
 input or output delay, which is the time outside the block, counted from the
