@@ -511,6 +511,12 @@ stored over a waiting one restarts the detector's two-cycle wait
 (test=overwrite failed before it). It moved synthesis to 51,875 cells (run
 signoff-04) and left the outline as it was.
 
+A second change followed for release 1.1, for the reason of a report: the power
+split of release 1.0.1 (``runs/power-split-1.0.1.rst``) showed the SRAM clock
+pins and the idle register groups as the largest parts that clock gating could
+recover. The change adds the eight clock gates of "Clock gating" and nothing
+else (see "Release 1.1" below).
+
 Release 1.0
 ~~~~~~~~~~~
 

@@ -157,3 +157,31 @@ seed2           2       81       24    154      0       38,451  32 min
 The three draws checked 154 of the 405 windows and found no marker in a judged
 rule. The 251 windows never checked hold a median of 3 signal wire shapes,
 against 3,356 in those checked, and remain unchecked by any DRC run.
+
+Release 1.1
+-----------
+
+The layout of release 1.1 (run signoff-08, commit 5001f93) was built anew from
+the gated RTL, so only the windows drawn on it count. Three draws were run on
+the development build, whose final DEF equals signoff-08's byte for byte, at 4
+jobs, beside signoff-08's own draw:
+
+.. code-block:: sh
+
+   signoff run signoff/quemado_ce.toml --only drc --seed N --out <folder> -j 4
+   make drc-coverage DRC_RUNS="<signoff-08 folder> <seed 1> <seed 2> <seed 3>"
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-08      none    81       81    81       0       40,129  in run
+seed1           1       81       49    130      0       39,646  33 min
+seed2           2       81       23    153      0       38,544  33 min
+seed3           3       81       15    168      0       40,626  36 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+The four draws checked 168 of the 405 windows and found no marker in a judged
+rule. Each draw added fewer new windows, because the draw favors windows with
+many wires. The 237 windows never checked hold a median of 1 signal wire shape,
+against 2,986 in those checked, and lie mostly over and between the banks;
+they remain unchecked by any DRC run.
