@@ -9,11 +9,13 @@ GATING_MONITORS := tests/gating/release_lockstep.sv tests/gating/bank_monitor.sv
 GATING_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 GATING_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 GATING_NETLIST ?= $(SYNTH_NETLIST)
+GATING_DUTY_LIMITS := tests/gating/duty_limits.txt
 GATING_FINAL_NETLIST ?= $(FINAL_NETLIST)
 
 # broken versions in tests/gating/broken, by the check that must fail on them
 GATING_RESET_CASES := detector_reset_term_removed extractor_reset_term_removed copy_reset_term_removed
-GATING_BENCH_CASES := detector_enable_term_removed:output-differences bank_enable_early:bank-faults
+GATING_BENCH_CASES := detector_enable_term_removed:output-differences bank_enable_early:bank-faults \
+    lane_enable_held:duty-over detector_enable_held:duty-over copy_enable_widened:duty-over
 GATING_NETLIST_CASES := netlist_sync_gated netlist_se_tied
 GATING_BENCH_CASE_NAMES := $(foreach entry,$(GATING_BENCH_CASES),$(firstword $(subst :, ,$(entry))))
 
@@ -109,16 +111,16 @@ endef
 gating-lockstep: $(GATING_DIR)/lockstep/verdict
 
 $(GATING_DIR)/lockstep/verdict: $(GATING_DIR)/rtl.f $(GATING_DIR)/release/quemado_ce.sv $(RTL) $(GATING_BENCH_FILES) \
-    $(GATING_MODELS) $(GATING_MONITORS) scripts/gating_summary.py design.json tools/tools.mk
+    $(GATING_MODELS) $(GATING_MONITORS) scripts/gating_summary.py $(GATING_DUTY_LIMITS) design.json tools/tools.mk
 	$(call gating_bench,$(@D)/runs,$<)
-	$(call gating_summary,--duty test-workload)
+	$(call gating_summary,--duty test-workload --duty-limits $(GATING_DUTY_LIMITS))
 
 gating-lockstep-cases: $(foreach name,$(GATING_BENCH_CASE_NAMES),$(GATING_DIR)/broken/$(name)/bench.verdict)
 
 $(GATING_DIR)/broken/%/bench.verdict: $(GATING_DIR)/broken/%/rtl.f $(GATING_DIR)/release/quemado_ce.sv $(GATING_BENCH_FILES) \
-    $(GATING_MODELS) $(GATING_MONITORS) scripts/gating_summary.py design.json tools/tools.mk
+    $(GATING_MODELS) $(GATING_MONITORS) scripts/gating_summary.py $(GATING_DUTY_LIMITS) design.json tools/tools.mk
 	$(call gating_bench,$(@D)/runs,$<)
-	$(call gating_summary,--expect $(or $(word 2,$(subst :, ,$(filter $*:%,$(GATING_BENCH_CASES)))),unlisted))
+	$(call gating_summary,--duty test-workload --duty-limits $(GATING_DUTY_LIMITS) --expect $(or $(word 2,$(subst :, ,$(filter $*:%,$(GATING_BENCH_CASES)))),unlisted))
 
 # clock paths of the netlists
 define gating_netlist

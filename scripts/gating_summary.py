@@ -5,10 +5,11 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--expect", choices=["clean", "output-differences", "bank-faults"], default="clean")
+parser.add_argument("--expect", choices=["clean", "output-differences", "bank-faults", "duty-over"], default="clean")
 parser.add_argument("--gates", type=int, default=11)
 parser.add_argument("--banks", type=int, default=4)
 parser.add_argument("--duty", help="run whose gate duties are printed as a table")
+parser.add_argument("--duty-limits", help="file of gates and their highest enable duty in percent, judged on the --duty run")
 parser.add_argument("logs", nargs="+")
 arguments = parser.parse_args()
 
@@ -67,13 +68,38 @@ if arguments.duty:
         print(f"{gate:32} {int(enabled):>10} {int(cycles):>10} {100.0 * int(enabled) / max(int(cycles), 1):>8.2f}")
     print()
 
+# duty limits
+over = []
+if arguments.duty_limits:
+    if not arguments.duty:
+        sys.exit("--duty-limits needs --duty")
+    limits = {}
+    for line in open(arguments.duty_limits):
+        words = line.split("#")[0].split()
+        if words:
+            limits[words[0]] = float(words[1])
+    measured = {gate: 100.0 * int(enabled) / max(int(cycles), 1) for gate, enabled, cycles in duties[arguments.duty]}
+    if sorted(limits) != sorted(measured):
+        sys.exit(f"duty limits name {sorted(limits)}, the run counted {sorted(measured)}")
+    for gate, limit in sorted(limits.items()):
+        if measured[gate] > limit:
+            over.append(gate)
+            print(f"duty over its limit: {gate} {measured[gate]:.2f}% against {limit:.2f}%")
+    print(f"duty limits: {len(limits) - len(over)} of {len(limits)} gates within")
+
 runs = len(arguments.logs)
 if arguments.expect == "clean":
     failed = sorted(set(unreadable + output_runs + bank_runs))
     print(f"{runs - len(failed)} passed, {len(failed)} failed")
-    sys.exit(1 if failed or totals["reads"] == 0 else 0)
+    sys.exit(1 if failed or over or totals["reads"] == 0 else 0)
 if unreadable:
     sys.exit(f"runs without a complete result: {' '.join(unreadable)}")
-found = output_runs if arguments.expect == "output-differences" else bank_runs
-print(f"{arguments.expect} in {len(found)} of {runs} runs: {' '.join(found) or 'none'}")
+if arguments.expect == "duty-over":
+    found = over
+else:
+    found = output_runs if arguments.expect == "output-differences" else bank_runs
+if arguments.expect == "duty-over":
+    print(f"duty-over at {len(found)} of {arguments.gates} gates: {' '.join(found) or 'none'}")
+else:
+    print(f"{arguments.expect} in {len(found)} of {runs} runs: {' '.join(found) or 'none'}")
 sys.exit(0 if found else 1)
