@@ -265,3 +265,38 @@ situations that the arguments name without an output difference, so no test
 of the testbench kills these mutants, and none was added. Every proof covers
 the correlator and the detector with free inputs from a start of zeros, and
 the equivalence checker was not run again.
+
+Release 1.1
+-----------
+
+On the gated sources of release 1.1 the default draw of run signoff-08 left
+one survivor, the same change as mutant 100 above (now number 101). The
+``--seed 2`` draw was run alone on the same sources (``signoff run ... --only
+mutants --seed 2 -j 4``, 1,534 s). It passed its bars with 28 of 30 (2 more
+proved equivalent by the command) and 16 of 20 in control (2 more proved
+equivalent), and left six survivors:
+
+======  =======  =========================================================  ==================================
+number  class    change                                                     answered by
+======  =======  =========================================================  ==================================
+14      all      ``pass_on`` stuck at 1 at the enable of the lane clock     the duty limit of ``make
+                 gate, as mutant 14 of release 1.0.1                        gating-lockstep`` (100% against
+                                                                            99%)
+26      all      ``group_valid_q`` reset to 1, as mutant 29 above           the argument above, unproved here
+92      control  ``multiply_count != 0`` stuck at 1 in the detector's       the duty limit (100% against 1%)
+                 gate enable
+96      control  ``req_seen`` stuck at 1 in the configuration copy's        the duty limit (50% against 15%)
+                 gate enable
+98      control  ``pass_start`` inverted as the load condition of           the argument above, unproved here
+                 ``pass_channel_q``, as mutant 96 above
+109     control  bit 2 of the reset value of ``power_base``, as mutant      the argument above, unproved here
+                 108 above
+======  =======  =========================================================  ==================================
+
+Mutants 14, 92 and 96 hold a clock gate open in cycles where nothing behind it
+changes, so no output can differ and only the power does. The gating tests now
+bound every gate's enable duty on the workload (``tests/gating/duty_limits.txt``),
+and each of the three fails that bound as a broken version of ``make
+gating-cases``. The other three are the changes of release 1.0.1 at new
+numbers; the proofs above were made on the sources of 1.0.1 and were not run
+again on the gated sources.
