@@ -31,6 +31,7 @@ signoff-07  6591734   whole sign-off      +32.1     0           +9.8        n/a 
 release     334ec97   whole, --release    +32.1     0           +9.8        n/a         0      39,839 (5)   50,810
 gating-01   4901c01   routed, hold ECO    +23.0     0           +10.3 (3)   none (4)    n/a    22,387       50,553
 signoff-08  5001f93   whole sign-off      +31.4     0           +10.0       n/a         0      39,839 (5)   50,549
+release     ca7b69d   whole, --release    +31.4     0           +10.0       n/a         0      39,839 (5)   50,549
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -86,6 +87,9 @@ Records
   the development build of the same sources, whose DEF it repeated.
 * ``power-split-1.1.rst``: the power of release 1.1 beside release 1.0.1, part
   by part.
+* ``release-1.1.rst``: the release run of 1.1, SIGNOFF PASS
+  (``release-1.1-report.txt``), and the own checks' damaged cases on its
+  build (``own-check-cases.txt``).
 
 The picture of the routed layout of signoff-08 is ``layout.png``, with the clock gates marked, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
