@@ -288,3 +288,13 @@ a sign-off check.
        nor writes, as in release 1.0.1.
      - reading of ``pilot_bank`` only; no test of the project drives the
        SRAM in test mode
+   * - G9
+     - A gate whose enable holds it open more often than its group needs
+       changes no output, so neither the testbench nor the lock-step sees it,
+       while the power goal rests on the duties.
+     - medium
+     - Each gate's enable duty on the workload is bounded a little above the
+       duty of release 1.1 (``tests/gating/duty_limits.txt``).
+     - ``make gating-lockstep``; it fails on the lane gate, the detector gate
+       and the configuration copy gate held open, as the sign-off's mutants
+       of ``--seed 2`` hold them
