@@ -200,9 +200,9 @@ Clock-gating review
 
 The clock-gating plan of release 1.1 (specification, "Clock gating") was
 reviewed by reading against the requirements, with cases at resets, mode
-changes and limits worked through each gate. Every finding is answered by a
-test that was seen failing on a broken version (``make gating-cases``) or by
-a sign-off check.
+changes and limits worked through each gate. Each finding names the test that
+answers it, seen failing on a broken version (``make gating-cases``), or the
+sign-off check; G8 rests on reading alone.
 
 .. list-table::
    :header-rows: 1
