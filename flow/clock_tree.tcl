@@ -50,11 +50,95 @@ foreach bterm [[block] getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
 
+# input buffers beside their pins
+# the legalizer pushed the south buffers up to 14 um off their pins, behind the rows of the
+# south end's registers, so each input buffer takes the nearest sites outside the fixed
+# cells and the slices itself, and is held there (FIRM) while the cells around it are legalized
+lassign [site_size] site_width row_height
+set taken {}
+foreach inst [[block] getInsts] {
+  if {[$inst isFixed]} {
+    lappend taken [inst_box $inst]
+  }
+}
+foreach region [[block] getRegions] {
+  if {[string match slice_* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    }
+  }
+}
+set reach $::env(PORT_BUFFER_REACH)
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in [env_list UNBUFFERED_PORTS] ||
+      [$bterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set box [$bterm getBBox]
+  set pin_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set width [to_um [[$buffer getMaster] getWidth]]
+  set near {}
+  foreach other $taken {
+    lassign $other x0 y0 x1 y1
+    if {$x1 > $pin_x - $reach - $width && $x0 < $pin_x + $reach + $width &&
+        $y1 > $pin_y - $reach - $row_height && $y0 < $pin_y + $reach + $row_height} {
+      lappend near $other
+    }
+  }
+  set best ""
+  set best_distance $reach
+  foreach row [[block] getRows] {
+    set row_box [$row getBBox]
+    set row_x0 [to_um [$row_box xMin]]
+    set row_y0 [to_um [$row_box yMin]]
+    set row_x1 [to_um [$row_box xMax]]
+    set dy [expr {abs($row_y0 + $row_height / 2 - $pin_y)}]
+    if {$dy > $reach || $row_x1 - $row_x0 < $width} {
+      continue
+    }
+    set start [expr {min(max($pin_x - $width / 2, $row_x0), $row_x1 - $width)}]
+    set start [expr {$row_x0 + round(($start - $row_x0) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+        set distance [expr {abs($x + $width / 2 - $pin_x) + $dy}]
+        if {$x < $row_x0 - 1e-6 || $x + $width > $row_x1 + 1e-6 || $distance >= $best_distance} {
+          continue
+        }
+        set free 1
+        foreach other $near {
+          lassign $other x0 y0 x1 y1
+          if {$x < $x1 - 1e-6 && $x + $width > $x0 + 1e-6 && $row_y0 < $y1 - 1e-6 &&
+              $row_y0 + $row_height > $y0 + 1e-6} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $x $row_y0 [$row getOrient]]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site within $reach um of port [$bterm getName]"
+  }
+  lassign $best x y orient
+  $buffer setOrient $orient
+  $buffer setLocation [to_dbu $x] [to_dbu $y]
+  $buffer setPlacementStatus FIRM
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+}
+
 # bank clock gates off the tree
 # each SRAM is clocked through the gate of its own bank. The tree builder would balance
 # that gate's lone SRAM apart from the registers, so the gate is taken off before the tree
 # and hung on the register tree after it
 set bank_gates {}
+set bank_taps {}
 foreach inst [bank_macros] {
   set net [[$inst findITerm $::env(BANK_CLOCK_PIN)] getNet]
   if {$net eq "NULL"} {
@@ -86,8 +170,31 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 # bank clock gates onto the register tree
-# each gate takes the leaf net of the nearest register of its own bank, which is one of
-# the address and data registers that launch into the SRAM
+# each gate starts on the leaf net of the nearest register of its own bank, which is one of
+# the address and data registers that launch into the SRAM. The gate, its two buffers and
+# the long wire to the macro put the SRAM clock pin some 100 ps after the registers at the
+# slow corner, which costs hold buffers on every bank input, so the gate's buffer climbs the
+# tree one level at a time until the pin is within BANK_CLOCK_LATE_TARGET of the mean
+proc register_mean_late {} {
+  set times {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 foreach pair $bank_gates {
   lassign $pair inst pin
   set gate [$pin getInst]
@@ -112,19 +219,15 @@ foreach pair $bank_gates {
   set leaf [[$nearest findITerm CLK] getNet]
   $pin connect $leaf
 
-  # the gate gets a buffer of its own beside the leaf's driver, so that its wire slows no
-  # register on the leaf past the clock-pin slew limit
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [inst_box $driver] x0 y0 x1 y1
+  # the gate gets a buffer of its own beside the tap's driver, so that its wire slows no
+  # register on the tap net past the clock-pin slew limit
+  lassign [inst_box [net_driver $leaf]] x0 y0 x1 y1
   insert_buffer -load_pins [get_pins [$gate getName]/CLK] \
     -buffer_cell [lindex [env_list CTS_BUFFERS] end] -location [list $x0 $y0] \
     -buffer_name bank_clock_buffer -net_name bank_clock_net
-  puts [format "bank %s gate %s joined to %s beside %s, %.1f um away, through a buffer at %.1f %.1f" \
-    [$inst getName] [$gate getName] [$leaf getName] [$nearest getName] $best $x0 $y0]
+  set buffer [net_driver [$pin getNet]]
+  puts [format "bank %s gate %s joined to %s beside %s, %.1f um away, through %s at %.1f %.1f" \
+    [$inst getName] [$gate getName] [$leaf getName] [$nearest getName] $best [$buffer getName] $x0 $y0]
 
   # the gate is a weak cell, so it moves beside the SRAM's clock pin and drives it through a
   # buffer of its own; the placer had put it by its enable register, up to 80 um from the pin
@@ -133,6 +236,34 @@ foreach pair $bank_gates {
   insert_buffer -load_pins [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] \
     -buffer_cell [lindex [env_list CTS_BUFFERS] end] -location [list $macro_x $macro_y] \
     -buffer_name bank_pin_buffer -net_name bank_pin_net
+  lappend bank_taps [list $inst $buffer $leaf]
+}
+
+set_propagated_clock [all_clocks]
+foreach tap $bank_taps {
+  lassign $tap inst buffer net
+  set clock_pin [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)]
+  while 1 {
+    estimate_parasitics -placement
+    set late [expr {[get_property $clock_pin arrival_max_rise] - [register_mean_late]}]
+    puts [format "bank %s clock pin %+.1f ps from the register mean at the slow corner, tapped on %s" \
+      [$inst getName] $late [$net getName]]
+    set driver [net_driver $net]
+    if {$late <= $::env(BANK_CLOCK_LATE_TARGET) || $driver eq "" ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
+      break
+    }
+    set net $parent
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [inst_box $driver] x0 y0 x1 y1
+    $buffer setLocation [to_dbu $x0] [to_dbu $y0]
+  }
 }
 
 # legalize the tree

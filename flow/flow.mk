@@ -138,6 +138,7 @@ export CTS_MAX_SLEW         = 60
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export BANK_CLOCK_PIN       = clk
+export BANK_CLOCK_LATE_TARGET = 40
 
 # clocks get their tree, and the two test controls are constant in every mode
 export PORT_BUFFER      = BUFx4_ASAP7_75t_R

@@ -35,6 +35,7 @@ LAYOUT_CASES = \
     floorplan_bank_flipped:FAIL:macro.u_bank2.orientation \
     floorplan_pins_swapped:FAIL:pins.east.order \
     layout_pin_moved:FAIL:pins.west.side \
+    layout_port_buffer_moved:FAIL:port_buffers \
     layout_die_shortened:FAIL:die_aspect \
     layout_netlist_grown:FAIL:utilization \
     layout_band_crowded:FAIL:band_density \

@@ -1,6 +1,7 @@
 CLOCK_TREE_DB ?= $(PLACE_DIR)/12_final.odb
 CLOCK_TREE_DIR := $(BUILD)/checks
 CLOCK_TREE_CORNERS = ss ff
+export BANK_CLOCK_LATE_MAX = 55
 
 # insertion delay, skew and tree cells of both clocks on the routed layout, one session a corner
 .PHONY: clock-tree clock-tree-cases
@@ -8,7 +9,7 @@ CLOCK_TREE_CORNERS = ss ff
 clock-tree: $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/clock_tree_$(corner).json)
 
 $(CLOCK_TREE_DIR)/clock_tree.sha256: $(CLOCK_TREE_DB) FORCE
-	$(call stamp,$(CLOCK_TREE_DB) scripts/clock_tree.tcl flow/common.tcl $(SDC_FILE),$(PNR_STAMP) $(LIB_FILES) $(FAST_LIB_FILES) $(RCX_RULES))
+	$(call stamp,$(CLOCK_TREE_DB) scripts/clock_tree.tcl scripts/clock.mk flow/common.tcl $(SDC_FILE),$(PNR_STAMP) $(LIB_FILES) $(FAST_LIB_FILES) $(RCX_RULES))
 
 # $(1) database, $(2) corner, $(3) output folder
 define clock_tree

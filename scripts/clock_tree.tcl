@@ -199,7 +199,10 @@ write_spef $out_dir/clock_tree_$corner.spef
 read_spef $out_dir/clock_tree_$corner.spef
 
 # arrivals
+# at the slow corner each SRAM clock pin must be within BANK_CLOCK_LATE_MAX after the
+# register mean, since a later pin costs hold buffers on every bank input
 set results {}
+set late_banks {}
 dict for {name tree} $trees {
   set times {}
   dict for {inst pin} [dict get $tree registers] {
@@ -212,8 +215,12 @@ dict for {name tree} $trees {
   dict set ports spread_high [expr {[dict get $ports max] - $mean}]
   set srams [stats [lmap pin [dict get $tree srams] { insertion_delay $pin }]]
   foreach pin [dict get $tree srams] {
+    set late [expr {[insertion_delay $pin] - $mean}]
     puts [format "INFO %s %s at %.1f ps, %+.1f ps from the register mean" $name \
-      [get_full_name $pin] [insertion_delay $pin] [expr {[insertion_delay $pin] - $mean}]]
+      [get_full_name $pin] [insertion_delay $pin] $late]
+    if {$corner eq "ss" && $late > $::env(BANK_CLOCK_LATE_MAX)} {
+      lappend late_banks [format "%s %+.1f ps" [get_full_name $pin] $late]
+    }
   }
   foreach pin [dict get $tree gate_pins] {
     set block [[[ord::get_db] getChip] getBlock]
@@ -226,6 +233,59 @@ dict for {name tree} $trees {
   dict set results $name [dict create period [dict get $tree period] registers $registers \
     srams $srams port_registers $ports gates [dict get $tree gates] \
     buffers [dict get $tree buffers] inverters [dict get $tree inverters]]
+}
+
+# bank input buffers
+# each SRAM input is traced back through its run of one-input cells to the logic that drives
+# it; buffers that the hold repair named hold* are counted apart from the others
+set bank_inputs {}
+foreach inst [bank_macros] {
+  set hold 0
+  set hold_area 0.0
+  set other 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq $::env(BANK_CLOCK_PIN) ||
+        [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr pins
+    while 1 {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isSequential]} {
+        break
+      }
+      set inputs {}
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set master [$driver getMaster]
+      if {[string match hold* [$driver getName]]} {
+        incr hold
+        set hold_area [expr {$hold_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+      } else {
+        incr other
+      }
+      set net [[lindex $inputs 0] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+  puts [format "INFO %s: %d inputs, %d hold buffers (%.2f um2), %d other one-input cells before them" \
+    [$inst getName] $pins $hold $hold_area $other]
+  dict set bank_inputs [$inst getName] [dict create inputs $pins hold $hold hold_area $hold_area other $other]
 }
 
 # table
@@ -254,6 +314,12 @@ puts $table [format "%-11s %8s %6s %8s %10s" clock period gates buffers inverter
 dict for {name result} $results {
   puts $table [format "%-11s %8.1f %6d %8d %10d" $name [dict get $result period] \
     [dict get $result gates] [dict get $result buffers] [dict get $result inverters]]
+}
+puts $table ""
+puts $table [format "%-15s %6s %13s %10s %13s" bank inputs "hold buffers" "area um2" "other cells"]
+dict for {name counts} $bank_inputs {
+  puts $table [format "%-15s %6d %13d %10.2f %13d" $name [dict get $counts inputs] [dict get $counts hold] \
+    [dict get $counts hold_area] [dict get $counts other]]
 }
 close $table
 
@@ -291,3 +357,6 @@ file rename -force $out_dir/clock_tree_$corner.json.tmp $out_dir/clock_tree_$cor
 set table [open $out_dir/clock_tree_$corner.txt]
 puts [read $table]
 close $table
+if {[llength $late_banks] > 0} {
+  fail "SRAM clock pins more than $::env(BANK_CLOCK_LATE_MAX) ps after the register mean: [join $late_banks {, }]"
+}
