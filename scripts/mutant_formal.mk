@@ -1,5 +1,5 @@
 # mutants as patches of the sources; none is the control, the unchanged sources through the same steps
-MUTANTS ?= none default_100 seed2_14 seed2_29 seed2_96 seed2_108
+MUTANTS ?= none release11_seed2_26 release11_seed2_98 release11_seed2_109
 
 MUTANT_FORMAL_DIR := $(BUILD)/mutant-formal
 MUTANT_UNIT_FILES := rtl/clock_gate.sv rtl/twiddle_rom.sv rtl/correlator_lane.sv rtl/profile_correlator.sv rtl/echo_detector.sv
@@ -14,8 +14,12 @@ MUTANT_MITER_BUDGET ?= 1200
 mutant-miters: $(foreach name,$(MUTANTS),$(MUTANT_FORMAL_DIR)/$(name)/miter.verdict)
 	@cat $^
 
-# a copy of the sources and the pair with every module renamed, patched for a mutant
+# a copy of the sources and the pair with every module renamed, patched for a mutant;
+# the patches of the draws on the gated sources are kept beside their invariants
 $(MUTANT_FORMAL_DIR)/%/copy/mutant_pair.sv: tests/cases/mutant_%.patch $(RTL) scripts/mutant_pair.sv scripts/mutant_copy.py
+	python3 scripts/mutant_copy.py --patch $< --output $(@D) $(RTL) scripts/mutant_pair.sv
+
+$(MUTANT_FORMAL_DIR)/%/copy/mutant_pair.sv: tests/mutants/%.patch $(RTL) scripts/mutant_pair.sv scripts/mutant_copy.py
 	python3 scripts/mutant_copy.py --patch $< --output $(@D) $(RTL) scripts/mutant_pair.sv
 
 $(MUTANT_FORMAL_DIR)/none/copy/mutant_pair.sv: $(RTL) scripts/mutant_pair.sv scripts/mutant_copy.py

@@ -18,13 +18,15 @@ yosys read_slang -G LANES=$lanes {*}$defines --top mutant_induction scripts/muta
     {*}$unit_files scripts/mutant_pair.sv {*}$gate_files $copy/mutant_pair.sv scripts/mutant_induction.sv {*}$invariants
 yosys proc
 
-# lane clock gates as clock enables, on the 16 registers of each lane of both copies
-yosys opt_clean
-yosys select -set gated {*}{w:*.u_lane.clk %co1:+[CLK] t:$dff t:$dffe %u %i}
-yosys select -assert-count [expr {2 * 16 * $lanes}] @gated
-yosys techmap -max_iter 1 -map scripts/mutant_clock_enable.v @gated
+# lane and detector clock gates as clock enables, on the 16 registers of each lane and the
+# 72 of the detector state in both copies; the memories are mapped first, because the
+# detector keeps its channel tables on the gated clock
 yosys memory -nomap
 yosys memory_map
+yosys opt_clean
+yosys select -set gated {*}{w:*.u_lane.clk w:*u_detector.state_clk %u %co1:+[CLK] t:$dff t:$dffe %u %i}
+yosys select -assert-count [expr {2 * (16 * $lanes + 72)}] @gated
+yosys techmap -max_iter 1 -map scripts/mutant_clock_enable.v @gated
 yosys opt_clean
 
 # start of zeros

@@ -65,6 +65,7 @@ module correlator_pair #(
   ) u_detector (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .threshold         (config_core[10:3]),
     .pre_span          (config_core[18:11]),
     .target            (config_core[26:19]),
