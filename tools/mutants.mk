@@ -34,6 +34,9 @@ endef
 $(MUTANT_DIR)/%/synth/$(TOP).v: tests/cases/mutant_%.patch $(RTL) $(SYNTH_SCRIPT)
 	$(call synth_mutant,$*)
 
+$(MUTANT_DIR)/%/synth/$(TOP).v: tests/mutants/%.patch $(RTL) $(SYNTH_SCRIPT)
+	$(call synth_mutant,$*)
+
 # the control runs the unchanged sources through the same steps, and must be proved
 $(MUTANT_DIR)/none/synth/$(TOP).v: $(RTL) $(SYNTH_SCRIPT)
 	$(call synth_mutant,none)
