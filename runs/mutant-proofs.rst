@@ -300,3 +300,108 @@ and each of the three fails that bound as a broken version of ``make
 gating-cases``. The other three are the changes of release 1.0.1 at new
 numbers; the proofs above were made on the sources of 1.0.1 and were not run
 again on the gated sources.
+
+Release 1.2
+-----------
+
+The three survivors of the ``--seed 2`` draw of release 1.1 that repeat changes
+of 1.0.1 (26, 98 and 109) were proved again on the gated sources, which are the
+sources of release 1.2. The patches of 1.0.1 no longer fit them, because the
+detector's registers moved to the gated clock. The patch of mutant 96 fails and
+that of mutant 29 applies only with fuzz. Each mutant of this draw therefore has
+its own patch, differing registers and invariants in
+``tests/mutants/release11_seed2_NUMBER.*``. Two mutants of the same draw that
+the testbench kills serve as controls beside ``default_90``:
+
+======  =======================================================  ==================
+number  change                                                   killed by
+======  =======================================================  ==================
+108     the next value of ``u_detector.quotient_valid_q`` stuck  ``test=registers``
+        at 1 (``echo_detector.sv`` line 401)
+110     ``pass_start`` inverted as the load condition of         ``test=offset``
+        ``u_detector.high_first_q`` only (line 257)
+======  =======================================================  ==================
+
+The detector now has a clock gate of its own (``u_detector.u_state_gate``). The
+pair passes ``scan_en`` to the detector, and the formal scripts turn its 72
+state registers into enabled registers, as they do for the lanes, so that they
+check 240 enabled registers in the two copies. The memories are mapped before
+this, because the detector keeps its channel tables on the gated clock. With
+these scripts the miter of the unchanged sources was proved in 291 s.
+
+The runs were made with these commands:
+
+.. code-block:: sh
+
+   make -k -j4 mutant-induction MUTANT_INDUCTION_BUDGET=600 \
+       MUTANTS="none release11_seed2_26 release11_seed2_98 release11_seed2_109 default_90 release11_seed2_108 release11_seed2_110"
+   make mutant-pass-rules MUTANT_PASS_BUDGET=900
+   make -k -j3 mutant-lockstep THREADS=1 \
+       MUTANTS="none release11_seed2_26 release11_seed2_98 release11_seed2_109 release11_seed2_110"
+
+=============  ======================================  ======  ========================================
+entry          induction                               time    lock-step simulation
+=============  ======================================  ======  ========================================
+none           proved, 190 registers paired            11 s    0 output differences, pass
+seed 2 109     **proved**                              10 s    ``power_base`` differed 226,240 cycles,
+                                                               0 output differences
+seed 2 26      **proved**                              29 s    ``group_valid_q`` differed 312 cycles,
+                                                               0 output differences
+seed 2 98      **argued**: proved only under the pass  9 s     ``pass_channel_q`` differed 218,561
+               rules, which are undecided                      cycles, 0 output differences
+default 90     failed, the step is not inductive at    10 s    not run
+               ``bin_valid_q``
+seed 2 108     failed, with a trace from the start at  7 s     not run
+               ``quotient_valid_q``
+seed 2 110     failed, the step is not inductive at    8 s     37,582 output differences in
+               ``high_first_q``                                ``test=offset``, fail
+=============  ======================================  ======  ========================================
+
+Each lock-step entry simulated the twelve runs of the testbench, 5,123,148 core
+cycles, in 37 s to 51 s on one thread. The situations of the arguments were
+reached as before: a pass one cycle after the previous one, 11 cycles from
+``pass_on`` to the first accumulate, and two core resets with a pass running and
+another queued. The pass rules were again undecided::
+
+   pass rules: undecided, exit 8 after 901 s
+
+ABC's ``pdr`` had reached frame 1,174 when the budget stopped it.
+
+Mutant 109 rests on ``power_base_cleared_before_read`` alone, as mutant 108 of
+1.0.1 did. The correlator has no new gate, so the proof carried over unchanged.
+
+Mutant 26 needed more than in 1.0.1. Its ``group_valid_q`` is an enable term of
+the state gate, so in the cycle after a reset the mutated detector gets one
+clock edge that the unchanged one does not. The divider stages
+(``divide_channel_q``, ``divide_error_q``, ``quotient_channel_q`` and
+``quotient_q``) load at every edge of that clock, so they can differ as well.
+They are read only with their valid bit, and both copies load them in the cycle
+that sets it (``divider_taken_when_valid``, ``quotient_taken_when_valid``).
+
+Mutant 98 loads ``pass_channel_q`` at the next edge of the gated clock after the
+start, which the threshold multiply gives in the following cycle
+(``channel_taken_after_start``). With the invariants of 1.0.1 alone the step
+failed at ``channel_taken_before_words``. The proof still assumes the pass rules.
+
+The invariants were seen to carry the proofs, each run with
+``MUTANT_PROPERTIES`` naming a folder with one change:
+
+==================================================  ==============================================
+change                                              result
+==================================================  ==============================================
+mutant 109 without its invariant file               step fails at ``pass_end_q`` and
+                                                    ``group_base_q`` (11 s)
+mutant 26 without the two divider invariants        step fails at ``offset_samples_q`` (17 s)
+mutant 26 without ``|| correlator_empty`` in        trace from the start to that assertion (9 s)
+``group_valid_after_reset``
+mutant 98 without ``channel_taken_after_start``     step fails at ``channel_taken_before_words``
+                                                    (11 s)
+==================================================  ==============================================
+
+Mutants 109 and 26 are proved on the gated sources. Mutant 98 is proved only
+under the correlator's pass rules, which are still undecided. The counter
+relation that they need is not written yet. Every proof starts from all
+registers at 0 and takes both clock gates as clock enables, and the equivalence
+checker was not run. ``default_100`` (survivor 101 of the default draw of 1.1)
+was also run once with the new scripts and was again proved only under the pass
+rules (192 s).
