@@ -324,10 +324,11 @@ number  change                                                   killed by
 
 The detector now has a clock gate of its own (``u_detector.u_state_gate``). The
 pair passes ``scan_en`` to the detector, and the formal scripts turn its 72
-state registers into enabled registers, as they do for the lanes, so that they
-check 240 enabled registers in the two copies. The memories are mapped before
-this, because the detector keeps its channel tables on the gated clock. With
-these scripts the miter of the unchanged sources was proved in 291 s.
+state registers, the words of its channel tables included, into enabled
+registers as they do for the lanes. They check 240 enabled registers in the two
+copies. The memories are mapped before this, because the detector keeps its
+channel tables on the gated clock. With these scripts the miter of the
+unchanged sources was proved in 291 s.
 
 The runs were made with these commands:
 
@@ -336,6 +337,7 @@ The runs were made with these commands:
    make -k -j4 mutant-induction MUTANT_INDUCTION_BUDGET=600 \
        MUTANTS="none release11_seed2_26 release11_seed2_98 release11_seed2_109 default_90 release11_seed2_108 release11_seed2_110"
    make mutant-pass-rules MUTANT_PASS_BUDGET=900
+   make mutant-miters MUTANTS=none MUTANT_MITER_BUDGET=480
    make -k -j3 mutant-lockstep THREADS=1 \
        MUTANTS="none release11_seed2_26 release11_seed2_98 release11_seed2_109 release11_seed2_110"
 
