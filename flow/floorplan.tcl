@@ -21,6 +21,22 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# spare islands join the start, because they are placed ahead of the logic
+source flow/spare_plan.tcl
+set island_area 0.0
+foreach entry [spare_island_cells] {
+  set master [[ord::get_db] findMaster [lindex $entry 2]]
+  if {$master eq "NULL"} {
+    error "no master [lindex $entry 2] for the spares"
+  }
+  set island_area [expr {$island_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set spare_area [expr {$island_area * [spare_island_count]}]
+puts [format "spares %.1f um2 in %d islands of %.3f um2, %.2f%% of the netlist's %.1f um2 of cells" \
+  $spare_area [spare_island_count] $island_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+set cell_area [expr {$cell_area + $spare_area}]
+
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
 
@@ -57,8 +73,9 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(MAKE_TRACKS)
 
-# the check compares the core with the netlist as it came from synthesis
+# the check compares the core with the netlist as it came from synthesis, spares included
 odb::dbDoubleProperty_create [block] synth_cell_area $cell_area
+odb::dbDoubleProperty_create [block] spare_cell_area $spare_area
 odb::dbDoubleProperty_create [block] synth_macro_area $macro_area
 
 save_stage 1_floorplan

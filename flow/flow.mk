@@ -121,6 +121,24 @@ export UNIT_REGION_FILL     = 0.6
 export BAND_MAX_DENSITY     = 0.60
 export BAND_PLACE_DENSITY   = 0.55
 
+# spare cells, placed and fixed ahead of global placement. A kind is name:master:count for
+# each island. An island zone is zone:columns:rows:reach, with its islands on a grid of that
+# many columns and rows and every logic cell of the zone within reach um of an island's
+# center; slices_north is the correlator's slice zone at the foot of the north channel.
+# Logic spares are tied to the island's high tie cell and flip-flops to its low one.
+export SPARE_KINDS = \
+    inv:INVx2_ASAP7_75t_L:2 buf:BUFx4_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:3 \
+    nor2:NOR2x1_ASAP7_75t_L:2 aoi21:AOI21x1_ASAP7_75t_L:2 oai21:OAI21x1_ASAP7_75t_L:2 \
+    xor2:XOR2x2_ASAP7_75t_L:1 aoi22:AOI22x1_ASAP7_75t_L:1 sdff:SDFHx1_ASAP7_75t_L:2
+export SPARE_FLOP_KINDS = sdff
+export SPARE_TIE_HIGH   = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LOW    = TIELOx1_ASAP7_75t_L
+export SPARE_ISLANDS    = south:2:6:20 band:5:6:15 slices_north:3:3:15 north:2:4:20
+export SPARE_REACH      = 20
+export SPARE_ROWS       = 2
+export SPARE_SHIFT_MAX  = 4
+export SPARE_PATTERN    = spare_*
+
 # global placement; flip-flops stay LVT, and of them only the scan flops may be resized
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* \
     SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
@@ -228,8 +246,16 @@ $(PLACE_DIR)/7_slices.sha256: $(PLACE_DIR)/6_scan.odb FORCE
 $(PLACE_DIR)/7_slices.odb: $(PLACE_DIR)/7_slices.sha256
 	$(call run_stage,flow/slices.tcl)
 
-$(PLACE_DIR)/8_global_place.sha256: $(PLACE_DIR)/7_slices.odb FORCE
-	$(call stamp,$(PLACE_DIR)/7_slices.odb flow/global_place.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
+$(PLACE_DIR)/7_spares.sha256: $(PLACE_DIR)/7_slices.odb FORCE
+	$(call stamp,$(PLACE_DIR)/7_slices.odb flow/spares.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
+
+$(PLACE_DIR)/7_spares.odb: $(PLACE_DIR)/7_spares.sha256
+	$(call run_stage,flow/spares.tcl)
+
+$(PLACE_DIR)/spares.csv: $(PLACE_DIR)/7_spares.odb
+
+$(PLACE_DIR)/8_global_place.sha256: $(PLACE_DIR)/7_spares.odb FORCE
+	$(call stamp,$(PLACE_DIR)/7_spares.odb flow/global_place.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
 $(PLACE_DIR)/8_global_place.odb: $(PLACE_DIR)/8_global_place.sha256
 	$(call run_stage,flow/global_place.tcl)

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 7_slices 1
+load_stage 7_spares 1
 set_dont_use [env_list DONT_USE_CELLS]
 
 run_hook PRE_GLOBAL_PLACE_TCL

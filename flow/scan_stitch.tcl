@@ -78,10 +78,10 @@ proc output_net {inst pin} {
   return $net
 }
 
-# scan flops with their clock domain and place
+# scan flops with their clock domain and place; spare flops stay off the chains
 set flops {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match $::env(SPARE_PATTERN) [$inst getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
