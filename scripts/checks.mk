@@ -14,11 +14,11 @@ CHECK_DIR := $(BUILD)/checks
 
 # the project's own checks, which run after the sign-off command, and the cases that each
 # must fail on. A check from another file joins with a rule of its own, such as own-checks: NAME.
-.PHONY: own-checks own-check-cases check-layout check-layout-cases
+.PHONY: own-checks own-check-cases check-layout check-layout-cases check-spares check-spares-cases
 
-own-checks: check-layout scan-shift scan-shift-final
+own-checks: check-layout check-spares scan-shift scan-shift-final
 
-own-check-cases: check-floorplan-cases check-layout-cases scan-shift-cases scan-shift-final-cases
+own-check-cases: check-floorplan-cases check-layout-cases check-spares-cases scan-shift-cases scan-shift-final-cases
 
 check-layout: $(ROUTED_DB)
 	@mkdir -p $(CHECK_DIR)
@@ -68,3 +68,68 @@ check-layout-cases: $(ROUTED_DB) $(SCAN_LISTING)
 	    grep -E "^$$expected $$item:" $(CHECK_DIR)/cases/$$name.log || \
 	        { echo "$$name: $$item did not give $$expected"; grep '^FAIL' $(CHECK_DIR)/cases/$$name.log; exit 1; }; \
 	done
+
+# spare islands, against the settings and the places that the spare stage listed; the
+# routed design in the own checks, and the placed one in CI
+SPARE_LISTING := $(PLACE_DIR)/spares.csv
+PLACED_DB := $(PLACE_DIR)/9_scan_stitch.odb
+
+.PHONY: check-spares-placed check-spares-placed-cases
+
+define check_spares
+CHECK_DB=$(1) SPARE_LISTING=$(SPARE_LISTING) SCAN_LISTING=$(SCAN_LISTING) $(PNR) scripts/check_spares.tcl
+endef
+
+define spare_verdict
+@mkdir -p $(CHECK_DIR)
+@status=0; $(call check_spares,$<) > $(CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+    grep -E '^(PASS|FAIL|INFO|spare check)' $(CHECK_DIR)/$(1).log | grep -v '^PASS island' || true; \
+    if [ $$status -ne 0 ] || ! grep -q '^spare check: all passed' $(CHECK_DIR)/$(1).log; then \
+        grep -E '^Error' $(CHECK_DIR)/$(1).log || true; exit 1; \
+    fi
+endef
+
+check-spares: $(ROUTED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+	$(call spare_verdict,spares)
+
+check-spares-placed: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+	$(call spare_verdict,spares_placed)
+
+# each case damages a copy of the design, and the item named (a dot for a space) must fail
+SPARE_CASES = \
+    spares_island_emptied:island.24.contents \
+    spares_island_removed:reach \
+    spares_renamed:names \
+    spares_resized:island.30.sizes \
+    spares_moved:island.45.place \
+    spares_input_retied:ties \
+    spares_output_connected:outputs \
+    spares_flop_clocked:clocks \
+    spares_flop_chained:outputs
+
+define spare_cases
+@unlisted="$(filter-out $(foreach entry,$(SPARE_CASES),$(firstword $(subst :, ,$(entry)))),\
+    $(basename $(notdir $(wildcard tests/cases/spares_*.tcl))))"; \
+    test -z "$$unlisted" || { echo "cases without a verdict: $$unlisted"; exit 1; }
+@mkdir -p $(1)
+@for entry in $(SPARE_CASES); do \
+    IFS=: read -r name item <<< "$$entry"; \
+    CASE_IN=$< CASE_OUT=$(1)/$$name.odb \
+        $(PNR) tests/cases/$$name.tcl > $(1)/$$name.make.log 2>&1 || \
+        { echo "$$name: the damaged design was not written"; tail -n 5 $(1)/$$name.make.log; exit 1; }; \
+    status=0; $(call check_spares,$(1)/$$name.odb) > $(1)/$$name.log 2>&1 || status=$$?; \
+    rm -f $(1)/$$name.odb; \
+    grep -q '^spare check' $(1)/$$name.log || \
+        { echo "$$name: the check stopped without a verdict"; tail -n 5 $(1)/$$name.log; exit 1; }; \
+    if [ $$status -eq 0 ]; then echo "$$name: the check passed a damaged design"; exit 1; fi; \
+    echo "$$name:"; \
+    grep -E "^FAIL $$item:" $(1)/$$name.log || \
+        { echo "$$name: $$item did not fail"; grep '^FAIL' $(1)/$$name.log; exit 1; }; \
+done
+endef
+
+check-spares-cases: $(ROUTED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+	$(call spare_cases,$(CHECK_DIR)/cases)
+
+check-spares-placed-cases: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+	$(call spare_cases,$(CHECK_DIR)/cases_placed)
