@@ -95,8 +95,8 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
-    gating gating-cases
+ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases check-spares-placed \
+    check-spares-placed-cases scan-shift scan-shift-cases gating gating-cases
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE

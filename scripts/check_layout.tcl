@@ -649,10 +649,11 @@ proc trace_back {net gate_allowed} {
   return [list none "a loop" $cells]
 }
 
+# spare flip-flops stay off the chains, and their own check holds them there
 set scan_flops {}
 set stitched 0
 foreach inst $cells {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && ![string match $::env(SPARE_PATTERN) [$inst getName]]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       incr stitched
