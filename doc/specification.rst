@@ -617,3 +617,124 @@ The design has no asynchronous reset. A chain that passes from one clock domain
 to the other does so through a lockup latch. Each ``scan_out`` is the AND of
 its chain's last flip-flop and ``test_mode``, so it is low in functional mode.
 The banks are disabled while ``test_mode`` is 1.
+
+Spare cells and ECO
+-------------------
+
+The base layers carry spare cells, so that a fix found after tape-out can be
+made in the metal layers alone. The spares are grouped in islands spread over
+the logic area, and each island holds every kind of spare with its own tie
+cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The kinds are those that the netlist already uses and that a fix in this
+design would need: inverters and buffers for polarity and drive, two-input
+NAND and NOR, the AND-OR and OR-AND inverting gates that most of the control
+logic maps to, an exclusive OR for the sign and rounding logic, AOI22 as a
+two-way select, and the scan flip-flop of the chains. Every spare is LVT, as
+the flip-flops are, and no size barred from placement (``*xp*``, ``*x1p*``) is
+used. Each island holds:
+
+======  =======================  ==========  ==========  ==========
+kind    cell                     per island  in block    area (um2)
+======  =======================  ==========  ==========  ==========
+inv     ``INVx2_ASAP7_75t_L``    2           118         6.88
+buf     ``BUFx4_ASAP7_75t_L``    2           118         12.04
+nand2   ``NAND2x1_ASAP7_75t_L``  3           177         15.48
+nor2    ``NOR2x1_ASAP7_75t_L``   2           118         10.32
+aoi21   ``AOI21x1_ASAP7_75t_L``  2           118         13.76
+oai21   ``OAI21x1_ASAP7_75t_L``  2           118         13.76
+xor2    ``XOR2x2_ASAP7_75t_L``   1           59          9.46
+aoi22   ``AOI22x1_ASAP7_75t_L``  1           59          8.60
+sdff    ``SDFHx1_ASAP7_75t_L``   2           118         43.01
+tiehi   ``TIEHIx1_ASAP7_75t_L``  1           59          2.58
+tielo   ``TIELOx1_ASAP7_75t_L``  1           59          2.58
+======  =======================  ==========  ==========  ==========
+
+An island is 19 cells in two rows, 4.428 x 0.540 um and 2.347 um2. The 59
+islands take 138.5 um2, 1.93% of the 7,174.7 um2 of standard cells that
+synthesis of release 1.1 gives. The floorplan stage counts them in the
+starting utilization, which rises from 53.57% to 53.92% on the same outline,
+inside the limit of 54 +- 0.5%.
+
+Islands
+~~~~~~~
+
+The islands stand on a grid in each of four zones. The band and the channels
+are the zones of "Floorplan", and the north channel is split at the top of the
+correlator slices, 60 um above the band. Every logic cell must lie within the
+zone's reach of an island, measured from the cell's center to the island's
+center. For a grid of pitch px by py the farthest point is half the diagonal
+of a grid cell away, which gives the largest distance in the table:
+
+============  ===================  ===========  ============  ========  =======
+zone          extent (um)          grid         pitch (um)    largest   reach
+============  ===================  ===========  ============  ========  =======
+south         42.1 x 168.8         2 x 6        21.0 x 28.1   17.6 um   20 um
+band          87.1 x 106.4         5 x 6        17.4 x 17.7   12.4 um   15 um
+slices_north  42.1 x 60.0          3 x 3        14.0 x 20.0   12.2 um   15 um
+north         42.1 x 109.0         2 x 4        21.0 x 27.2   17.2 um   20 um
+============  ===================  ===========  ============  ========  =======
+
+The band and the correlator slices get the shorter reach because their slice
+registers cannot move towards a spare, and their paths (the FIR taps that fan
+out to every multiplier of a slice, the single-cycle 36-bit accumulate) have no
+cycle to give to a longer wire. The margin of at least 2.4 um between the
+largest distance and the reach lets an island stand off its grid point.
+
+Each island takes the free sites nearest its grid point, at most 4 um from it.
+Sites under a placed cell or a tap, inside a slice box (the room that each
+slice register keeps for legalization) or inside a bank's keep-out are not
+free. The islands are placed and fixed after the slices and before global
+placement, so that the logic is placed around them. The 30 islands of the
+band take 70.4 um2, 0.8% of its area, against its density limit of 60%.
+
+Islands are numbered from 00, zone by zone in the order of the table, and row
+by row from the south-west within a zone.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a logic spare is tied to the island's TIEHI cell, and every
+input of a spare flip-flop (``CLK``, ``D``, ``SI`` and ``SE``) to its TIELO
+cell, so that no spare clock pin toggles. Outputs are left open. Spare
+flip-flops are on no scan chain, and the eight chains keep their lengths.
+
+=============================  ============================================
+object                         name
+=============================  ============================================
+spare cell                     ``spare_<island>_<kind>_<n>`` (``spare_07_nand2_0``)
+tie cell                       ``spare_<island>_tiehi_0``, ``spare_<island>_tielo_0``
+tie net                        ``spare_<island>_high``, ``spare_<island>_low``
+=============================  ============================================
+
+The spares and their tie cells are fixed and marked dont_touch, and so are the
+tie nets. The repairs after the tree, at global route and on the extracted
+wires then neither resize, buffer nor remove them, and legalization does not
+move them. The tree builder does not see the spare flip-flops, because their
+clock pins are on a tie net.
+
+Verification
+~~~~~~~~~~~~
+
+``make check-spares`` reads the routed database and fails when an island lacks
+a kind, a count or a cell differs from the table above, a spare is missing,
+renamed, resized, not fixed or off the place that the spare stage recorded
+(``spares.csv``), an island lies more than 4 um from its grid point, a spare
+input is not on its own island's tie cell, a tie cell feeds another island, a
+spare output is connected, a spare flip-flop's clock pin leaves its tie or a
+spare is on a scan chain, a logic cell lies beyond its zone's reach, or the
+area that the floorplan stage counted in the start is not the spares' area. It
+prints each island's place and contents and the largest distance in each zone.
+``make check-spares-cases`` damages copies of the routed database and requires
+the check to fail on each. Both run with the other own checks of
+``make signoff``, and CI runs the two on the placed database after scan
+stitching (``check-spares-placed``, ``check-spares-placed-cases``).
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+This part describes how the ECO stage connects spares in the metal layers, and
+is written with that stage.
