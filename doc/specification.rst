@@ -702,13 +702,13 @@ input of a spare flip-flop (``CLK``, ``D``, ``SI`` and ``SE``) to its TIELO
 cell, so that no spare clock pin toggles. Outputs are left open. Spare
 flip-flops are on no scan chain, and the eight chains keep their lengths.
 
-=============================  ============================================
-object                         name
-=============================  ============================================
-spare cell                     ``spare_<island>_<kind>_<n>`` (``spare_07_nand2_0``)
-tie cell                       ``spare_<island>_tiehi_0``, ``spare_<island>_tielo_0``
-tie net                        ``spare_<island>_high``, ``spare_<island>_low``
-=============================  ============================================
+==========  =======================================================
+object      name
+==========  =======================================================
+spare cell  ``spare_<island>_<kind>_<n>`` (``spare_07_nand2_0``)
+tie cell    ``spare_<island>_tiehi_0``, ``spare_<island>_tielo_0``
+tie net     ``spare_<island>_high``, ``spare_<island>_low``
+==========  =======================================================
 
 The spares and their tie cells are fixed and marked dont_touch, and so are the
 tie nets. The repairs after the tree, at global route and on the extracted
@@ -722,16 +722,16 @@ Verification
 ``make check-spares`` reads the routed database and fails when an island lacks
 a kind, a count or a cell differs from the table above, a spare is missing,
 renamed, resized, not fixed or off the place that the spare stage recorded
-(``spares.csv``), an island lies more than 4 um from its grid point, a spare
-input is not on its own island's tie cell, a tie cell feeds another island, a
-spare output is connected, a spare flip-flop's clock pin leaves its tie or a
-spare is on a scan chain, a logic cell lies beyond its zone's reach, or the
-area that the floorplan stage counted in the start is not the spares' area. It
-prints each island's place and contents and the largest distance in each zone.
-``make check-spares-cases`` damages copies of the routed database and requires
-the check to fail on each. Both run with the other own checks of
-``make signoff``, and CI runs the two on the placed database after scan
-stitching (``check-spares-placed``, ``check-spares-placed-cases``).
+(``spares.csv``), an island stands farther from its grid point than "Islands"
+allows, a spare input is not on its own island's tie cell, a tie cell feeds
+another island, a spare output is connected, a spare flip-flop's clock pin
+leaves its tie or a spare is on a scan chain, a logic cell lies beyond its
+zone's reach, or the area that the floorplan stage counted in the start is not
+the spares' area. It prints each island's place and contents and the largest
+distance in each zone. ``make check-spares-cases`` damages copies of the routed
+database and requires the check to fail on each. Both run with the other own
+checks of ``make signoff``, and CI runs the two on the placed database after
+scan stitching (``check-spares-placed``, ``check-spares-placed-cases``).
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
