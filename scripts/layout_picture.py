@@ -22,6 +22,7 @@ PIN_COLOR = "#202020"
 STRAP_COLORS = {"VDD": "#d00000", "VSS": "#0030d0"}
 DIE_COLOR = "#404040"
 GATE_COLOR = "#000000"
+SPARE_COLOR = "#e0007a"
 
 IMAGE_WIDTH = 200
 PIN_MARK = 3.0
@@ -30,6 +31,7 @@ PIN_MARK_WIDTH = 0.25
 CELL_GROW = 0.25
 STRAP_WIDTH = 0.5
 GATE_MARK = 6.0
+SPARE_GROW = 0.8
 
 
 def setting(name):
@@ -249,6 +251,7 @@ def main(def_file, image_file):
     strap_layers = {net: picture.layer(24 + index, 0) for index, net in enumerate(STRAP_COLORS)}
     die_layer = picture.layer(30, 0)
     gate_layer = picture.layer(32, 0)
+    spare_layer = picture.layer(33, 0)
     legend_text_layer = picture.layer(31, 0)
 
     group_boxes = [[] for group in UNIT_GROUPS]
@@ -256,9 +259,14 @@ def main(def_file, image_file):
     unit_counts = {}
     banks = []
     gates = []
+    islands = {}
     for name, master in cells.items():
         if master.startswith("ICG"):
             gates.append(boxes[name].center())
+        island = re.match(r"spare_(\d+)_", name)
+        if island:
+            islands[island.group(1)] = islands.get(island.group(1), db.Box()) + boxes[name]
+            continue
         if classes[master] == "BLOCK":
             banks.append((name, boxes[name]))
             continue
@@ -288,6 +296,11 @@ def main(def_file, image_file):
     for center in gates:
         canvas.shapes(gate_layer).insert(db.Box(center.x - half_gate, center.y - half_gate,
                                                 center.x + half_gate, center.y + half_gate))
+
+    # spare islands, grown a little so that each shows as a bar
+    spare_grow = int(SPARE_GROW * 1000)
+    for box in islands.values():
+        canvas.shapes(spare_layer).insert(box.enlarged(spare_grow, spare_grow))
 
     # slice outlines, from the regions that the placement script wrote
     regions = read_regions(text)
@@ -343,6 +356,7 @@ def main(def_file, image_file):
     entries.append(("SRAM", sram_layer))
     entries.append(("slice", slice_layer))
     entries.append(("clock gate", gate_layer))
+    entries.append(("spare island", spare_layer))
     entries += [(f"{net} strap", layer) for net, layer in strap_layers.items()]
     row_pitch = int(2.2 * TEXT_HEIGHT * 1000)
     swatch = int(TEXT_HEIGHT * 1000)
@@ -385,6 +399,7 @@ def main(def_file, image_file):
         show(layer, STRAP_COLORS[net], pattern=2, width=0, transparent=True)
     show(slice_layer, SLICE_COLOR, pattern=1)
     show(gate_layer, GATE_COLOR, pattern=1, width=2)
+    show(spare_layer, SPARE_COLOR, width=0)
     show(pin_layer, PIN_COLOR, width=0)
     show(die_layer, DIE_COLOR, pattern=1)
     show(legend_text_layer, "#000000", width=0)
@@ -395,7 +410,7 @@ def main(def_file, image_file):
     view.save_image_with_options(image_file, IMAGE_WIDTH, height, 1, 3, 1,
                                  target.to_dtype(picture.dbu), False)
 
-    print(f"{len(cells)} instances, {len(banks)} SRAMs, {len(gates)} clock gates, {len(slices)} slices, "
+    print(f"{len(cells)} instances, {len(banks)} SRAMs, {len(gates)} clock gates, {len(islands)} spare islands, {len(slices)} slices, "
           f"pins {' '.join(f'{edge} {count}' for edge, count in pin_edges.items())}, "
           f"straps {' '.join(f'{net} {count}' for net, count in strap_counts.items())}")
     for (label, color, patterns), count in zip(UNIT_GROUPS, group_counts):
