@@ -51,6 +51,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+include flow/eco_metal.mk
 include scripts/scan.mk
 include scripts/xprop.mk
 include scripts/checks.mk
