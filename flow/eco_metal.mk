@@ -67,3 +67,24 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_RTL) $(ECO_DIR)/registers.txt FORCE
 	$(MAKE) synth BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" REGISTER_NAMES=$(ECO_DIR)/registers.txt
 
 endif
+
+# each damaged patch must stop the stage with the message named, a dot for a space
+ECO_CASES = \
+    eco_stale_net:is.on.net.*not.on \
+    eco_two_drivers:has.2.drivers
+
+.PHONY: eco-metal-cases
+
+eco-metal-cases: $(ECO_BASE_DB)
+	@for entry in $(ECO_CASES); do \
+	    name=$${entry%%:*}; message=$${entry#*:}; folder=$(BUILD)/eco_cases/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/place/reports; \
+	    if PLACE_DIR=$(ECO_BASE_PLACE) REPORTS_DIR=$$folder/place/reports ECO_DIR=$$folder \
+	        ECO_PATCH=tests/cases/$$name.txt ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
+	        $(PNR) flow/eco_metal.tcl > $$folder/eco_metal.log 2>&1; then \
+	        echo "$$name: the stage took a damaged patch"; exit 1; \
+	    fi; \
+	    grep -E "$$message" $$folder/eco_metal.log | sed "s/^/$$name: /" | head -n 1 | grep . || \
+	        { echo "$$name: the stage stopped without the expected message"; tail -n 5 $$folder/eco_metal.log; exit 1; }; \
+	    test ! -e $$folder/place/12_final.odb || { echo "$$name: a database was written"; exit 1; }; \
+	done
