@@ -1,13 +1,13 @@
 # metal-only change on a routed release; the variant is written beside the base, never over it
-ECO_NAME   ?= trial
+ECO_NAME       ?= trial
 ECO_BASE_PLACE ?= $(PLACE_DIR)
-ECO_DIR    ?= $(BUILD)/eco_$(ECO_NAME)
-ECO_PATCH  ?= tests/eco_$(ECO_NAME)/connections.txt
-ECO_PLACE  := $(ECO_DIR)/place
-ECO_FINAL  := $(ECO_DIR)/final
-ECO_DB     := $(ECO_PLACE)/12_final.odb
-ECO_BASE_DB   := $(ECO_BASE_PLACE)/12_final.odb
-ECO_BASE_SPEF := $(ECO_BASE_PLACE)/11_eco.spef
+ECO_DIR        ?= $(BUILD)/eco_$(ECO_NAME)
+ECO_PATCH      ?= tests/eco_$(ECO_NAME)/connections.txt
+ECO_PLACE      := $(ECO_DIR)/place
+ECO_FINAL      := $(ECO_DIR)/final
+ECO_DB         := $(ECO_PLACE)/12_final.odb
+ECO_BASE_DB    := $(ECO_BASE_PLACE)/12_final.odb
+ECO_BASE_SPEF  := $(ECO_BASE_PLACE)/11_eco.spef
 
 # the RTL change is applied to a copy of the sources and synthesized again
 ECO_RTL_PATCH ?= tests/eco_$(ECO_NAME)/rtl.patch
@@ -21,8 +21,8 @@ eco-trial: eco-rtl eco-metal eco-metal-views
 
 eco-metal: $(ECO_DB)
 
-# the variant's own run of the stage targets sees the variant as PLACE_DIR, and takes its
-# database as built
+# the make of the variant's GDS and views has the variant as PLACE_DIR and takes its database
+# as built, so the rules of the stage stay out of it
 ifneq ($(abspath $(PLACE_DIR)),$(abspath $(ECO_PLACE)))
 
 ifeq ($(abspath $(ECO_PLACE)),$(abspath $(ECO_BASE_PLACE)))

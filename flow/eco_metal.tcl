@@ -176,7 +176,9 @@ foreach line [split [read $patch] \n] {
       if {[[block] findNet $net] ne "NULL" && $net ni $created} {
         error "$::env(ECO_PATCH):$number: net $net exists already"
       }
-      lappend created $net
+      if {$net ni $created} {
+        lappend created $net
+      }
     }
     leaf:* {
       set net [nearest_leaf [string range $target 5 end] [$iterm getInst]]
@@ -197,6 +199,7 @@ foreach name $created {
     odb::dbNet_create [block] $name
   }
 }
+
 # spares are dont_touch, so that no repair takes them; they keep the mark once connected
 foreach {iterm net present} $lines {
   if {$net in $created} {
@@ -264,6 +267,9 @@ if {[file exists $reports/eco_metal_drc.rpt]} {
 }
 puts "detailed routing left $markers violations"
 puts "antenna violations after routing: [check_antennas -report_file $reports/eco_metal_antenna.rpt]"
+if {$markers > 0} {
+  error "detailed routing left $markers violations"
+}
 
 # base layers: every cell, fill included, stays as it was
 set changed 0
@@ -311,7 +317,4 @@ foreach name $flops {
   }
 }
 
-if {$markers > 0} {
-  error "detailed routing left $markers violations"
-}
 puts "metal-only change took [expr {[clock seconds] - $started}] s"
