@@ -2,7 +2,8 @@ eco-trial: a metal-only change on the release 1.2 candidate
 ============================================================
 
 The trial is made on the routed database of the 1.2 candidate, the layout with
-spare islands of commit d739cc0. That layout was built again in the trial's
+spare islands of commit d739cc0 (the later commits of the spare work, to
+c7b32d0, change no layout script). That layout was built again in the trial's
 build folder by ``make gds THREADS=6`` (8 minutes), and its final DEF and
 ``11_eco.spef`` equal, byte for byte, those of the spares branch's own build.
 ``make eco-trial THREADS=4`` then applied ``tests/eco_trial/rtl.patch`` to a
