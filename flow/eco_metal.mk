@@ -1,4 +1,4 @@
-# metal-only change on a routed release; the variant is written beside the base, never over it
+# variant of a routed release, beside it and never over it
 ECO_NAME       ?= trial
 ECO_BASE_PLACE ?= $(PLACE_DIR)
 ECO_DIR        ?= $(BUILD)/eco_$(ECO_NAME)
