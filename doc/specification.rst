@@ -546,6 +546,15 @@ registers clocked in every cycle while idle for most of it. The change adds the
 eight clock gates of "Clock gating" and no other function. Synthesis of it
 gives 50,553 cells, and the layout is rebuilt on the same outline.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 keeps the RTL of release 1.1 and makes the block ready for a
+metal-only ECO: the base layers carry spare islands ("Spare cells and ECO"),
+and a scripted stage connects spares in the metal layers. The layout is rebuilt
+on the same outline, with each bank gate fed from higher in the tree and the
+input buffers beside their pins ("Clocking").
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -607,6 +616,20 @@ The core clock enters on the south edge and its tree spans the whole height.
 The SRAM clock pins are joined to the register tree after the tree is built.
 Port registers stay within 5% of the period of the mean arrival. Flip-flop and
 clock cells are LVT; SLVT is kept to 35% of cells and used where paths need it.
+
+Each SRAM is clocked through its bank's gate, which stands beside the SRAM's
+clock pin and drives it through a buffer. The gate's own buffer is first hung
+on the leaf net of the nearest bank register and then moved up the tree, one
+level at a time, until the SRAM clock pin arrives within 40 ps of the register
+mean at the slow corner in the clock-tree stage's estimate. On the routed
+wires the pin must be within 55 ps after the mean at SS, because every ps that
+it arrives later is hold that the 52 inputs of each bank must make up with
+buffers.
+
+Every input port that switches drives one buffer or inverter within 5 um of its
+pin. The buffers take the nearest free sites themselves and are held there
+while the cells around them are legalized, because the south end's registers
+otherwise pushed the south buffers 11 to 14 um from their pins.
 
 Test
 ----
@@ -736,5 +759,101 @@ scan stitching (``check-spares-placed``, ``check-spares-placed-cases``).
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-This part describes how the ECO stage connects spares in the metal layers, and
-is written with that stage.
+A metal-only change starts from a released routed database and a connection
+list, and writes a variant of the block beside the release. The spares are
+connected where the list says, only the nets that gain or lose a pin are
+routed again, and every cell keeps its master, place and orientation. Fill
+cells are cells of the base layers too, so they stay where they are.
+
+=========================  ==================================================
+input                      file
+=========================  ==================================================
+routed database            ``place/12_final.odb`` of the release
+parasitics before          ``place/11_eco.spef`` of the release
+connection list            one pin a line (``ECO_PATCH``)
+=========================  ==================================================
+
+Each line of the connection list names a pin, the net that it joins and the
+net that it leaves. A net is given by its name, by a pin of the release
+(``pin:INSTANCE/PIN``, the net on that pin before the change), as a new net
+(``new:NAME``) or as a clock (``leaf:PORT``). The net that the pin leaves is
+given in the same way, or as ``tie`` for a spare input on its island's tie
+net, or ``open`` for a spare output. A pin of a cell that is not a spare can
+be moved from one net to another, which is how the loads of a changed signal
+are taken over. Every reference is resolved on the release before the first
+edit, so the order of the lines does not matter.
+
+The stage stops without writing a database when a pin is not on the net that
+its line says it leaves, when a touched net ends with other than one driver,
+when detailed routing leaves a violation, or when any cell was added, removed
+or moved. The first two catch a list that was written for another database.
+
+Clock pins
+^^^^^^^^^^
+
+``leaf:PORT`` connects a spare flip-flop to the nearest leaf net of that
+clock's own tree: a net reached from the port through buffers and an even
+number of inverters, with register clock pins on it. Nets behind a clock gate
+are left out, because a register there would take the gate's enable, which
+the changed RTL does not have. The spare then has the arrival of its
+neighbours on that leaf, and its clock wire is a few micrometres long.
+
+Hold
+^^^^
+
+No cell can be added, so hold is met by the choice of source and by spare
+inverters or buffers in the path. A source on the same leaf as the spare
+flip-flop has no skew to cover. The stage reports the setup and hold paths
+into and out of every flip-flop that the list touches, at the slow and the
+fast corner (``reports/eco_metal_paths.rpt``), beside the slack of the whole
+block before and after the change.
+
+Routing
+^^^^^^^
+
+The global route is opened incrementally before the first edit, the wires of
+every touched net are removed, and the global and detailed routes are closed
+on those nets. The tie nets that lose a pin are among them. The router may
+move the wires of neighbouring nets to make room, which a metal-only change
+allows. The kit has no antenna rule. The database and the DEF are written
+ahead of extraction.
+
+Outputs
+^^^^^^^
+
+=========================  ==================================================
+output                     file under the variant's folder
+=========================  ==================================================
+routed database            ``place/12_final.odb``
+DEF and netlist            ``final/quemado_ce.def``, ``final/quemado_ce.v``
+GDS                        ``final/quemado_ce.gds``
+parasitics after           ``place/eco_metal.spef``
+views                      ``views/`` as ``make views`` writes them
+reports and log            ``place/reports/eco_metal_*``, ``place/logs/``
+=========================  ==================================================
+
+``make eco-metal ECO_NAME=NAME`` runs the stage on the release in ``build``,
+with the list ``tests/eco_NAME/connections.txt``, into ``build/eco_NAME``.
+``make eco-metal-views`` then merges the GDS and writes the views there. The
+release's own files are never written, and the stage refuses a variant folder
+that is the release's.
+
+Sign-off of a change
+^^^^^^^^^^^^^^^^^^^^
+
+A change has its own sign-off configuration with the locked limits of the
+block (``signoff/quemado_ce_eco.toml``). Its ``[frozen]`` table names the
+release's final DEF and keeps the base layers, the pins, the pin order and the
+outline. The changed RTL lies in a patch against ``rtl/``, which make applies
+to a copy of the sources. That copy is synthesized again, and its design file
+names the copy. The equivalence check proves the patched netlist equal to that
+synthesis, and the RTL check compares it with the changed RTL. The RTL of the
+release is left as it is, so ``make gds`` still rebuilds the release's
+database.
+
+The trial change of release 1.2, ``make eco-trial``, is kept in
+``tests/eco_trial/`` and recorded in ``runs/eco-trial.rst``. Its RTL change is
+not part of the design.
+
+A spare flip-flop that a change takes into use stays off the scan chains, so
+scan does not test it, and the eight chains keep their lengths.
