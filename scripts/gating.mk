@@ -16,7 +16,7 @@ GATING_FINAL_NETLIST ?= $(FINAL_NETLIST)
 GATING_RESET_CASES := detector_reset_term_removed extractor_reset_term_removed copy_reset_term_removed
 GATING_BENCH_CASES := detector_enable_term_removed:output-differences bank_enable_early:bank-faults \
     lane_enable_held:duty-over detector_enable_held:duty-over copy_enable_widened:duty-over
-GATING_NETLIST_CASES := netlist_sync_gated netlist_se_tied
+GATING_NETLIST_CASES := netlist_sync_gated netlist_se_tied netlist_clock_tied
 GATING_BENCH_CASE_NAMES := $(foreach entry,$(GATING_BENCH_CASES),$(firstword $(subst :, ,$(entry))))
 
 .PHONY: gating-release-patch gating gating-cases gating-reset gating-reset-cases gating-lockstep gating-lockstep-cases \

@@ -21,11 +21,13 @@ FREE_PATTERNS = [
     r"u_status_sync\.(req|req_seen|settle_count\[\d+\])",
 ]
 
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 CLOCK_PINS = {"CLK", "clk"}
 GATE = re.compile(r"^ICG")
 PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+TIE = re.compile(r"^TIE")
+SPARE = re.compile(r"^spare_\d+_")
 
 # statements of a flat netlist
 text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(arguments.netlist).read(), flags=re.DOTALL)
@@ -68,6 +70,8 @@ def trace(net):
             return f"undriven net {net}", gates, inversions
         instance, pin = drivers[net]
         cell, pins = instances[instance]
+        if TIE.match(cell):
+            return f"tie {instance}", gates, inversions
         if GATE.match(cell):
             gates.append(instance)
             net = pins.get("CLK", "")
@@ -102,6 +106,11 @@ for instance, (cell, pins) in instances.items():
     if clock is None or GATE.match(cell):
         continue
     source, through, _ = trace(clock)
+
+    # spare flip-flops have their clock pin on their island's tie, and no other register may
+    if source.startswith("tie ") and SPARE.match(instance) and not through:
+        groups[("tied", "spare flip-flops")] += 1
+        continue
     if source not in ports:
         failures.append(f"{instance}: clock comes from {source}")
         continue
@@ -119,8 +128,9 @@ for pattern, found in free.items():
 print(f"{'clock':12} {'behind':50} {'cells':>7}")
 for (clock, through), count in sorted(groups.items()):
     print(f"{clock:12} {through:50} {count:>7}")
+tied = sum(count for (clock, _), count in groups.items() if clock == "tied")
 print(f"{sum(len(found) for found in free.values())} synchronizer registers traced, {len(gates)} clock gates, "
-      f"{sum(groups.values())} clocked cells")
+      f"{sum(groups.values()) - tied} clocked cells, {tied} spare flip-flops tied")
 for failure in failures:
     print(f"FAIL {failure}")
 print(f"gating netlist check: {'passed' if not failures else f'{len(failures)} failures'}")
