@@ -298,3 +298,100 @@ sign-off check; G8 rests on reading alone.
      - ``make gating-lockstep``; it fails on the lane gate, the detector gate
        and the configuration copy gate held open, as the sign-off's mutants
        of ``--seed 2`` hold them
+
+Spare and ECO review
+--------------------
+
+The plan for spare cells and the metal-only ECO stage of release 1.2
+(specification, "Spare cells and ECO") was reviewed by reading against the
+requirements, with cases at limits and mode changes worked through the islands,
+the ties and the stage. Each finding names the check or run that answers it.
+The spare check's damaged cases (``make check-spares-cases``) each fail their
+item. S8 rests on reading alone, and S5's wire delay on the trial's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flip-flop picked up by the scan stitching, or by the tree
+       builder as a sink, would lengthen one chain, unbalance the tree and
+       draw clock power, and a later ECO that uses it would break the chain.
+     - high
+     - ``CLK``, ``D``, ``SI`` and ``SE`` of every spare flip-flop are on the
+       island's low tie, and the stitching leaves ``spare_*`` out.
+     - ``make check-spares`` (items ``clocks`` and ``scan``; cases
+       ``spares_flop_clocked`` and ``spares_flop_chained``); the layout
+       check's eight chains of 965; the sign-off's clocks check
+   * - S2
+     - One tie cell feeding the spares of several islands would join them by
+       long nets, and freeing one spare input would need metal across the
+       block.
+     - medium
+     - Each island has its own TIEHI and TIELO, which feed only that island.
+     - ``make check-spares`` (item ``ties``, case ``spares_input_retied``)
+   * - S3
+     - The repairs after the tree, at global route and on the extracted wires
+       remove, resize or buffer a spare or its tie net, or the legalizer moves
+       an island.
+     - high
+     - Spares, tie cells and tie nets are fixed and dont_touch from the spare
+       stage on.
+     - ``make check-spares`` on the routed database (items ``plan``,
+       ``names``, ``sizes`` and ``place``; cases ``spares_renamed``,
+       ``spares_resized``, ``spares_moved``, ``spares_island_emptied``)
+   * - S4
+     - An island inside a slice box, a bank keep-out or the band's crowded
+       rows pushes slice registers out of their slice, breaks the band's
+       density limit or narrows the routing around the banks.
+     - medium
+     - Islands take free sites outside slice boxes, taps and keep-outs before
+       global placement, and the band's islands take 0.8% of its area.
+     - the layout check (slices, band density, keep-out); the sign-off's
+       routing check
+   * - S5
+     - A spare far from the logic that it fixes needs a long ECO wire, whose
+       antenna ratio and delay the base never saw.
+     - low
+     - Every logic cell lies within 15 um (band, correlator slices) or 20 um
+       of an island. ASAP7 states no antenna rule, so the sign-off's antenna
+       check has nothing to judge.
+     - ``make check-spares`` (item ``reach``, case ``spares_island_removed``);
+       the trial's routing and slack checks (``runs/eco-trial.rst``)
+   * - S6
+     - A spare flip-flop taken onto the clock by metal lands on a far or
+       early leaf, and its hold is missed, since a metal-only change can add
+       no hold buffer.
+     - high
+     - The stage takes the nearest leaf of the flip-flop's own clock and
+       reports the new flip-flop's paths at both corners.
+     - the trial's sign-off slack check, and the stage's path report: hold
+       into ``spare_04_sdff_0`` +33.9 ps at the fast corner
+       (``runs/eco-trial.rst``)
+   * - S7
+     - Spares whose inputs float or whose clock toggles draw power that the
+       goal does not allow for.
+     - medium
+     - Inputs are tied and clock pins are on the low tie.
+     - the sign-off's power per instance in signoff-09
+       (``power/instances.tsv``): the 1,121 spare and tie cells draw 1.28 uW,
+       all of it leakage
+   * - S8
+     - A spare flip-flop used by an ECO is on no chain, so scan cannot test
+       it, and the chains keep their lengths.
+     - low
+     - Written in the specification as a limit of the spares.
+     - reading only
+   * - S9
+     - The ECO stage rewrites fill, moves a base cell or reroutes more than
+       the touched nets, so the change is not metal-only.
+     - high
+     - The stage writes the variant beside the base, changes no placement,
+       and the variant's sign-off holds it to the base.
+     - the trial's ``frozen`` check: base layers, pins, pin order and outline
+       unchanged, no cell added, removed, resized or moved, 11 nets rerouted

@@ -1,18 +1,23 @@
 eco-trial: a metal-only change on the release 1.2 candidate
 ============================================================
 
-The trial is made on the routed database of the 1.2 candidate, the layout with
-spare islands of commit d739cc0 (the later commits of the spare work, to
-c7b32d0, change no layout script). That layout was built again in the trial's
-build folder by ``make gds THREADS=6`` (8 minutes), and its final DEF and
-``11_eco.spef`` equal, byte for byte, those of the spares branch's own build.
-``make eco-trial THREADS=4`` then applied ``tests/eco_trial/rtl.patch`` to a
-copy of the sources, synthesized the copy, ran the metal-only stage with
+The trial is made on the routed database of the 1.2 candidate: the build of
+commit 571316c in the development folder, whose final DEF equals, byte for
+byte, that of run signoff-09 on a clean checkout of the same commit.
+``make eco-trial THREADS=4`` applied ``tests/eco_trial/rtl.patch`` to a copy of
+the sources, synthesized the copy, ran the metal-only stage with
 ``tests/eco_trial/connections.txt`` into ``build/eco_trial``, merged its GDS and
-wrote its views. The sign-off command ran on the result with
-``signoff run signoff/quemado_ce_eco.toml --only
-frozen,equiv,rtl,structure,crossings,routing,slack,electrical,drc,lvs -j 4``.
-The trial is not released, and its RTL change is not in ``rtl/``.
+wrote its views (20 min on a loaded machine). The sign-off command then ran on
+the result with ``signoff run signoff/quemado_ce_eco.toml --only
+frozen,equiv,rtl,structure,crossings,routing,slack,electrical,drc,lvs -j 4``
+(53 min, 49 of them in drc, beside other runs). The trial is not released,
+and its RTL change is not in ``rtl/``.
+
+An earlier run of the same trial on the layout of the spare islands alone
+(commit d739cc0, before the bank gates moved up the tree and the input
+buffers moved beside their pins) passed the same ten checks. The connection
+list names nets and cells of the synthesized netlist, which both layouts
+share, so it applied to the candidate unchanged.
 
 Change
 ------
@@ -47,66 +52,66 @@ Clock and hold
 --------------
 
 The stage gave the spare flip-flop's clock pin to ``clknet_leaf_21_fabric_clk``,
-the nearest leaf of the fabric clock's own tree, 7.75 um away, which is also
+the nearest leaf of the fabric clock's own tree, 7.72 um away, which is also
 the leaf of the second stage. The source and the new stage are then on one
 leaf, so the only skew between them is that of the leaf's own wire, and the
-inverter that the polarity needs adds 5.6 ps at FF. From the stage's report at the fast corner::
+inverter that the polarity needs adds 6.0 ps at FF. From the stage's report at
+the fast corner (``reports/eco_metal_paths.rpt``)::
 
-   22.66  145.00 ^ clkbuf_leaf_21_fabric_clk/Y (BUFx4_ASAP7_75t_L)
-    0.29  145.29 ^ u_config_sync.u_ack_sync.q$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
-   43.81  189.09 ^ u_config_sync.u_ack_sync.q$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
-    5.56  194.66 v spare_04_inv_0/Y (INVx2_ASAP7_75t_L)
-    0.12  194.78 v spare_04_sdff_0/D (SDFHx1_ASAP7_75t_L)
+   22.27  143.82 ^ clkbuf_leaf_21_fabric_clk/Y (BUFx4_ASAP7_75t_L)
+    0.21  144.03 ^ u_config_sync.u_ack_sync.q$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+   42.13  186.16 ^ u_config_sync.u_ack_sync.q$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)
+    5.99  192.15 v spare_04_inv_0/Y (INVx2_ASAP7_75t_L)
+    0.16  192.31 v spare_04_sdff_0/D (SDFHx1_ASAP7_75t_L)
    ...
-   25.93  164.49 ^ clkbuf_leaf_21_fabric_clk/Y (BUFx4_ASAP7_75t_L)
-    1.33  165.82 ^ spare_04_sdff_0/CLK (SDFHx1_ASAP7_75t_L)
-          35.16   slack (MET)
+   25.50  163.20 ^ clkbuf_leaf_21_fabric_clk/Y (BUFx4_ASAP7_75t_L)
+    1.37  164.57 ^ spare_04_sdff_0/CLK (SDFHx1_ASAP7_75t_L)
+          33.86   slack (MET)
 
-The sign-off's own timing of the touched endpoints, in ps:
+The stage's report of the paths into and out of the two touched flip-flops,
+on the extracted wires of the variant, in ps:
 
-==============================  =====  ===============  ===============  ===============
-endpoint                        check  SS               TT               FF
-==============================  =====  ===============  ===============  ===============
-``spare_04_sdff_0/D``           hold   +81.4            +51.9            +34.5
-``spare_04_sdff_0/D``           setup  +2,287.7         +2,331.7         +2,356.1
-``write_pending/D``, before     hold   +72.4            +41.8            +25.8
-``write_pending/D``, after      hold   +88.4            +59.4            +37.9
-``write_pending/D``, before     setup  +548.8           +704.0           +789.6
-``write_pending/D``, after      setup  +479.5           +661.3           +760.8
-==============================  =====  ===============  ===============  ===============
+=======================================  =====  ==========  ==========
+path                                     check  slow        fast
+=======================================  =====  ==========  ==========
+into ``spare_04_sdff_0`` (``D``)         setup  +2,289.5    +2,357.0
+into ``spare_04_sdff_0`` (``D``)         hold   +79.6       +33.9
+out of ``spare_04_sdff_0``               setup  +1,815.5    +2,087.9
+out of ``spare_04_sdff_0``               hold   +207.1      +98.1
+into ``write_pending`` (``D``)           setup  +440.8      +752.5
+into ``write_pending`` (``D``)           hold   +50.8       +23.9
+out of ``write_pending``                 setup  +1,463.6    +1,946.8
+out of ``write_pending``                 hold   +39.8       +14.5
+=======================================  =====  ==========  ==========
 
 Slack of the block
 ------------------
 
-The sign-off's slack check ran on the candidate (``signoff run
-signoff/quemado_ce.toml --only slack``) and on the trial. In the functional
-mode, in ps:
+The sign-off's slack check, in ps, on the candidate (signoff-09) and on the
+trial:
 
-=========  ===============  ===============  ===============
-check      SS               TT               FF
-=========  ===============  ===============  ===============
-setup      +36.0 / +36.0    +251.8 / +252.6  +328.2 / +328.8
-hold       +26.2 / +26.2    +17.1 / +17.1    +10.2 / +10.2
-=========  ===============  ===============  ===============
+==========  ===============  ===============  ===============
+check       SS               TT               FF
+==========  ===============  ===============  ===============
+setup       +33.2 / +33.2    +227.2 / +227.2  +314.0 / +314.5
+hold        +30.2 / +30.0    +17.3 / +17.3    +10.2 / +10.2
+shift hold  +30.2 / +30.0    +17.3 / +17.3    +10.2 / +10.2
+==========  ===============  ===============  ===============
 
-Each cell gives the candidate, then the trial. The worst paths are the same
-(the interpolator's FIR products for setup at SS, ``eq_req_valid`` into the
-interpolator's request register at TT and FF, the configuration copy's scan
-path for hold at FF). The two setup figures that moved, by 0.8 and 0.6 ps, are
-on that request path, which passes none of the touched nets. The flow's own
-report gave the same figures before and after the change: +21.5 ps setup at
-the slow corner and +10.2 ps hold at the fast one.
+Each cell gives the candidate, then the trial; shift setup stays at +4.84 ns
+at SS. The worst paths are the same, and the flow's own report gave +26.0 ps
+of setup at the slow corner and +10.3 ps of hold at the fast one before and
+after the change (``reports/eco_metal_before_summary.rpt`` and
+``eco_metal_summary.rpt``).
 
 Time and figures
 ----------------
 
-The stage took 60 s at four threads on a loaded machine, of which detailed
-routing took 2 s. After its last edit (a routing violation now stops it before
-the database is written) it ran again at six threads in 43 s, and gave the
-same DEF and netlist, byte for byte. ``make eco-trial``
-took 13 min 20 s, most of it the GDS merge and the views, and the synthesis of
-the changed RTL 64 s. The sign-off run took 49.5 minutes, and drc, which ran
-beside the other checks, took 49 of them. The frozen check gave:
+On the candidate the stage took 79 s at four threads on a loaded machine
+(``metal-only change took 79 s``), and ``make eco-trial`` 20 min, most of it
+the GDS merge and the views. On the earlier layout the stage took 43 to 60 s,
+and ran twice to the same DEF and netlist, byte for byte. The frozen check
+gave:
 
 ==============  =====
 figure          trial
@@ -137,12 +142,12 @@ rtl            PASS     7 of 7 items passed; 1460 of 23465 compare points rest o
 structure      PASS     7 of 7 items passed
 crossings      PASS     6 of 6 items passed; the three-stage acknowledge synchronizer is
                         taken by the existing ``synchroniser`` entry
-routing        PASS     6 of 6 items passed; 0 of 67,641 signal nets open, 0 shorts, 0
+routing        PASS     6 of 6 items passed; 0 of 66,664 signal nets open, 0 shorts, 0
                         rule violations
 slack          PASS     36 of 36 items passed
-electrical     PASS     13 of 13 items passed; worst slew 0.256 ns against 0.32 at SS
+electrical     PASS     13 of 13 items passed; worst slew 0.257 ns against 0.32 at SS
 drc            PASS     3 of 3 items passed; 258 rules on 81 of the 405 windows, no judged
-                        marker, and the 40,004 markers of the 16 rules that stock blocks
+                        marker, and the 39,621 markers of the 17 rules that stock blocks
                         break are not judged; the GDS holds every wire and cell of the DEF
 lvs            PASS     7 of 7 items passed; asap7 has no LVS deck, so the GDS's metal and
                         vias were traced to the cells' pins
