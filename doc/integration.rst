@@ -14,7 +14,7 @@ Views
 each corner in a session of its own, so that no corner's delays reach another
 corner's view. The small views are committed under ``views/``, and the sign-off
 run holds them equal to the ones just built. The figures of the layout in these
-notes come from run signoff-08, a clean checkout of commit 5001f93, unless a
+notes come from run signoff-09, a clean checkout of commit 571316c, unless a
 paragraph names another run.
 
 ==========================  =========  ===========================================
@@ -72,10 +72,10 @@ sinks           6,926 core_clk and 795 fabric_clk       6,926 core_clk and 794 f
                 included; no SRAM and no clock gate
 parasitics      the sign-off's extraction of the final  the flow's extraction, as in the SPEF
                 DEF (open extractor)                    views
-core_clk SS     323.2 ps                                311.5 ps
-core_clk FF     200.5 ps                                190.1 ps
-fabric_clk SS   268.2 ps                                256.8 ps
-fabric_clk FF   164.8 ps                                155.0 ps
+core_clk SS     338.4 ps                                326.2 ps
+core_clk FF     209.0 ps                                198.2 ps
+fabric_clk SS   281.2 ps                                264.1 ps
+fabric_clk FF   171.9 ps                                158.1 ps
 ==============  ======================================  ======================================
 
 The parasitics make the difference. In run signoff-07 (release 1.0.1) the open
@@ -84,7 +84,8 @@ coupling capacitors against 463,307 on the whole block), and gave the first
 three nets of the core_clk tree 2 to 12% more capacitance. Measured by the
 router's timer on the sign-off's SPEF, the mean of core_clk at SS was then
 319.3 ps, and on the flow's SPEF 307.9 ps, and the two timers read the same
-pins within 0.2 ps. That comparison was not repeated on signoff-08.
+pins within 0.2 ps. That comparison was not repeated on signoff-08 or
+signoff-09.
 
 The shift views carry the functional arrival. With ``scan_en`` held at 1, the
 kit's clock gate passes no rising edge in the open timer, so a shift-mode
@@ -94,7 +95,7 @@ because the tree is the same.
 
 The Liberty models and the SPEF views stay on the flow's extraction. Their
 clock tree paths therefore read the core_clk tree about 12 ps earlier at SS
-(10 ps at FF) than the arrival in the SDC views, and flat timing of the top on
+(11 ps at FF) than the arrival in the SDC views, and flat timing of the top on
 the SPEF views does the same.
 
 Minimum period of the timing models
@@ -113,23 +114,23 @@ removal of reconvergence pessimism gives it back: the model's session reads
 the same register slacks with the driver and without it.
 
 =======  ========  =============================================
-corner   model     sign-off, run signoff-08
+corner   model     sign-off, run signoff-09
 =======  ========  =============================================
-SS       918.0 ps  909.6 ps, the worst path of all, from
-                   ``cos_q[1]`` to ``im_cos[17]`` of correlator
-                   lane 1 (+31.4 ps of slack)
-FF       528.7 ps  the worst core_clk path is the ``eq_req_valid``
-                   input (+326.9 ps); the worst register path was
+SS       915.0 ps  907.8 ps, the worst path of all, from
+                   ``run_epoch[1]`` to ``stage_weight[2][17]`` of
+                   the interpolator (+33.2 ps of slack)
+FF       525.9 ps  the worst core_clk path is the ``eq_req_valid``
+                   input (+314.0 ps); the worst register path was
                    not measured separately for this run
 =======  ========  =============================================
 
-At SS the model asks 8.4 ps more than the worst path that the sign-off finds
+At SS the model asks 7.2 ps more than the worst path that the sign-off finds
 in the block, so it promises nothing that the block does not meet. In run
 signoff-07 (release 1.0.1) the model and the sign-off ended their worst
 register path at the same register at both corners, and the router's timer on
 the sign-off's SPEF came within 0.3 ps of the sign-off, so the difference is the
 parasitics. That comparison, and the FF worst register path, were not repeated
-on signoff-08. At FF the worst core_clk path runs from the ``eq_req_valid``
+on signoff-08 or signoff-09. At FF the worst core_clk path runs from the ``eq_req_valid``
 input, with 376 ps of the period outside the block, and the model carries it as
 the setup arc of that input.
 
@@ -175,9 +176,9 @@ its layer's tracks, with the DEF's layer and shape. A stand-in top then
 registers every east and west port outside the block in a flip-flop of its own,
 with the rest of each period as its budget, and is timed at SS and at FF twice:
 once with the block's Liberty model, and once flat with the block's netlist and
-SPEF. The two must agree within 5 ps on every port path. In run signoff-08
-the largest difference was 0.62 ps at SS and 0.48 ps at FF (setup, both at
-``eq_est_valid``). Before the input buffers were placed
+SPEF. The two must agree within 5 ps on every port path. In run signoff-09
+the largest difference was 0.62 ps at SS (setup at ``offset_valid``) and
+0.45 ps at FF (setup at ``eq_est_valid``). Before the input buffers were placed
 beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
 model gives an input's wire as one lumped load.
 
@@ -194,10 +195,11 @@ pins lie between the south banks on M5 and M7. The ranks of
 Every input that switches drives one buffer, and every output is driven by a
 buffer or an inverter, so the load that a neighbor's driver sees is one cell's
 input and the pin's own wire. The Liberty model gives that load as a lumped
-capacitance, which is accurate only while the first cell is close. The buffers
-of the east and west inputs are placed within 5 um of their pins, and those of
-the south inputs 11 to 14 um from theirs (measured in run signoff-07, not
-again since).
+capacitance, which is accurate only while the first cell is close. Every
+input's buffer takes the nearest free sites to its pin and is held there, and
+the layout check measures the distance on the routed database: 1.2 to 1.6 um
+on every edge in run signoff-09, against the limit of 5 um. Outputs are driven
+from up to 154 um inside the block.
 
 Signals are routed inside the macro on M1 to M7 only. The LEF blocks M1 to M7
 over the whole block and gives the M8 straps as obstructions, so the top
@@ -210,9 +212,9 @@ The block's supply pins are its M9 straps, VDD and VSS, eight of each, which
 the top joins to its own grid. Below them, M8 straps and stacked vias reach the
 M1 and M2 rails and the banks' M4 supply pins. The static IR-drop budget of 2%
 per rail is the block's own share, and the top's drop adds to it. In run
-signoff-08 the static drop was 0.81% on VDD and 0.69% on VSS, with the supplies
+signoff-09 the static drop was 0.85% on VDD and 0.81% on VSS, with the supplies
 ideal at the M9 pins, and the power on the sustained workload at TT was
-38.8 mW, of which 16.4 mW in the four SRAMs (their Liberty values and the
+38.6 mW, of which 16.4 mW in the four SRAMs (their Liberty values and the
 fixed 3.0 mW a bank of the limits, an estimate).
 
 Each SRAM is clocked through a clock gate that opens only in the cycles in
@@ -234,52 +236,56 @@ against the other.
 
 The project's clock tree measurement (``make clock-tree``) gives these
 insertion delays from the clock port on the extracted wires of the routed
-block, midway between early and late arrival (run signoff-08, in ps):
+block, midway between early and late arrival (run signoff-09, in ps):
 
 ==========  ===================  ======  =======  ======  ======  =======  ======
 clock       sinks                SS min  SS mean  SS max  FF min  FF mean  FF max
 ==========  ===================  ======  =======  ======  ======  =======  ======
-core_clk    6,926 registers      301.1   311.5    323.0   183.6   190.1    199.1
-core_clk    4 SRAM clock pins    394.4   409.3    426.8   237.7   247.7    259.9
-core_clk    116 port registers   304.5   310.5    317.4   184.8   188.2    191.6
-fabric_clk  794 registers        248.2   256.8    265.9   148.6   155.0    162.0
+core_clk    6,926 registers      311.4   326.2    338.7   184.5   198.2    210.6
+core_clk    4 SRAM clock pins    324.9   334.7    352.8   196.8   207.5    220.2
+core_clk    116 port registers   312.8   324.7    335.7   185.3   194.9    203.9
+fabric_clk  794 registers        256.8   264.1    271.8   152.2   158.1    163.5
 ==========  ===================  ======  =======  ======  ======  =======  ======
 
-The skew among the core_clk registers is 21.9 ps at SS and 15.5 ps at FF, and
-among the fabric_clk registers 17.7 ps and 13.4 ps. The core_clk port
-registers lie between 7.0 ps before and 5.9 ps after the mean at SS, and
-within 5.3 ps of it at FF, well inside 5% of the period (47 ps). The core_clk
-tree holds 417 buffers and ten clock gates, the fabric_clk tree 53 buffers and
-the register gate. No port register is behind a gate.
+The skew among the core_clk registers is 27.4 ps at SS and 26.2 ps at FF, and
+among the fabric_clk registers 15.0 ps and 11.3 ps. The core_clk port
+registers lie between 13.4 ps before and 9.5 ps after the mean at SS, and
+between 12.9 ps before and 5.7 ps after it at FF, inside 5% of the period
+(47 ps). The core_clk tree holds 441 buffers and ten clock gates, the
+fabric_clk tree 55 buffers and the register gate. No port register is behind a
+gate. The spare flip-flops are on no clock: their clock pins are tied low.
 
 Each SRAM is clocked through its bank's gate, which stands beside the SRAM's
-clock pin with a buffer of its own after it, and is itself fed from a leaf of
-the register tree through a buffer. The SRAM clock pins therefore arrive 83 to
-115 ps after the register mean at SS (48 to 70 ps at FF); that stays inside the
-block, where the hold repair gives the SRAM inputs their margin. The gates and
-their places (lower left corner, um) are:
+clock pin with a buffer of its own after it, and is itself fed through a
+buffer from a net near the root of the register tree, chosen so that the SRAM
+pin arrives within 40 ps of the register mean at the slow corner. The SRAM
+clock pins arrive 1.3 ps before to 26.6 ps after the register mean at SS (1.4
+ps before to 22.0 ps after at FF), against 83 to 115 ps after it in release
+1.1; that stays inside the block, where the hold repair gives the SRAM inputs
+their margin, now with 1,565 hold buffers on the 208 bank inputs against
+2,453. The gates and their places (lower left corner, um) are:
 
 =================================  ================  ==========  ==========
 gate                               place             CLK, SS     CLK, FF
 =================================  ================  ==========  ==========
-``u_bank0.u_clock_gate``           23.7, 11.3        331.3 ps    201.9 ps
-``u_bank1.u_clock_gate``           62.5, 11.6        332.9 ps    203.1 ps
-``u_bank2.u_clock_gate``           23.7, 443.1       358.0 ps    220.6 ps
-``u_bank3.u_clock_gate``           64.6, 443.1       363.3 ps    225.2 ps
-``u_extractor.u_pipeline_gate``    43.4, 55.4        198.8 ps    125.5 ps
-``u_config_sync.u_copy_gate``      38.0, 135.3       159.0 ps    100.1 ps
-``u_status_sync.u_hold_gate``      42.9, 223.0       159.0 ps    98.9 ps
-``u_interp.u_pipeline_gate``       39.4, 239.5       128.5 ps    81.7 ps
-``u_correlator.u_lane_gate``       43.0, 300.0       189.6 ps    119.6 ps
-``u_detector.u_state_gate``        41.8, 354.8       198.2 ps    124.9 ps
-``u_registers.u_register_gate``    42.7, 10.8        164.0 ps    101.8 ps
+``u_bank0.u_clock_gate``           24.1, 11.9        266.2 ps    165.0 ps
+``u_bank1.u_clock_gate``           62.4, 11.3        262.7 ps    162.0 ps
+``u_bank2.u_clock_gate``           23.7, 443.1       288.2 ps    184.9 ps
+``u_bank3.u_clock_gate``           64.6, 443.1       266.6 ps    177.0 ps
+``u_extractor.u_pipeline_gate``    43.2, 55.4        221.3 ps    136.0 ps
+``u_config_sync.u_copy_gate``      41.4, 74.5        197.2 ps    121.9 ps
+``u_status_sync.u_hold_gate``      43.7, 206.0       197.0 ps    120.9 ps
+``u_interp.u_pipeline_gate``       39.7, 239.8       155.0 ps    97.4 ps
+``u_correlator.u_lane_gate``       43.5, 300.0       195.2 ps    121.2 ps
+``u_detector.u_state_gate``        40.3, 354.8       199.9 ps    126.7 ps
+``u_registers.u_register_gate``    42.0, 11.1        168.2 ps    104.2 ps
 =================================  ================  ==========  ==========
 
 The fabric_clk register gate (``u_registers.u_register_gate``) is clocked
-93 ps before the mean at SS, and its enable comes from the AHB ports, so those
+96 ps before the mean at SS, and its enable comes from the AHB ports, so those
 port paths have that much less of the period than their budget suggests. The
-sign-off command's own mean arrivals, which its port budgets use, read about
-12 ps later than these at SS (323.2 ps for core_clk, 268.2 ps for fabric_clk).
+sign-off command's own mean arrivals, which its port budgets use, read 12 to
+17 ps later than these at SS (338.4 ps for core_clk, 281.2 ps for fabric_clk).
 
 Every port is registered inside the block. The constraints give each port an
 input or output delay, which is the time outside the block, counted from the
@@ -310,6 +316,21 @@ the same tester clock. The eight chains of 965 flip-flops run from
 path inverts, so a chain of odd length delivers its pattern inverted at
 ``scan_out``. Each ``scan_out`` is gated by ``test_mode`` and stays low in
 functional mode. The shift constraints are ``quemado_ce_shift.sdc``.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers carry 59 islands of spare cells (``spare_<island>_<kind>_<n>``,
+with their tie cells ``spare_<island>_tiehi_0`` and
+``spare_<island>_tielo_0``), fixed and dont_touch, with every input tied and
+every output open. They draw 1.28 uW of leakage and no switching power in run
+signoff-09, and their clock pins are tied low, so the top's clock tree does not
+see them. A metal-only change connects spares in the routing layers (M2 to M7)
+and leaves every cell, fill included, and the pins and outline where they are,
+so the LEF and the pin order of a variant equal the release's, while its GDS,
+netlist, SPEF and timing views must be taken from the variant
+(``doc/specification.rst``, "Metal-only ECO"). A spare flip-flop that a change
+takes into use is on no scan chain, and the chains keep their lengths.
 
 SRAMs
 -----
