@@ -437,66 +437,69 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $unlisted] == 0}] "pins listed" "[llength $unlisted] ports on no edge list[some $unlisted]"
 
 # port buffers
-# each input that switches meets one buffer or inverter, which stands within PORT_BUFFER_REACH of its
-# pin (Manhattan, pin centre to the buffer's input pin); the clock and test ports are left
-# out, since they feed a tree or are constant in every mode. Outputs are only measured, from
-# the pin to its driver.
-set reach {}
-set far {}
-set bare {}
-set unread {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in [setting UNBUFFERED_PORTS] || $net eq "NULL" ||
-      ![dict exists $edge_of $name]} {
-    continue
-  }
-  set direction [string tolower [$bterm getIoType]]
-  set iterms {}
-  foreach iterm [$net getITerms] {
-    if {$direction eq "input" || [$iterm isOutputSignal]} {
-      lappend iterms $iterm
+# each input that switches meets one buffer or inverter, which stands within
+# PORT_BUFFER_REACH of its pin (Manhattan, pin centre to the buffer's input pin); the clock
+# and test ports are left out, since they feed a tree or are constant in every mode. Outputs
+# are only measured, from the pin to its driver. The buffers come with the clock tree, so a
+# placed database has none to measure.
+if {$stage eq "routed"} {
+  set reach {}
+  set far {}
+  set bare {}
+  set unread {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in [setting UNBUFFERED_PORTS] || $net eq "NULL" ||
+        ![dict exists $edge_of $name]} {
+      continue
+    }
+    set direction [string tolower [$bterm getIoType]]
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {$direction eq "input" || [$iterm isOutputSignal]} {
+        lappend iterms $iterm
+      }
+    }
+    if {$direction eq "input" && [llength $iterms] == 0} {
+      lappend unread $name
+      continue
+    }
+    if {[llength $iterms] != 1} {
+      lappend bare "$name ([llength $iterms] cells)"
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {$direction eq "input" && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      lappend bare "$name ([$master getName])"
+      continue
+    }
+    lassign [box_of $bterm] px0 py0 px1 py1
+    lassign [box_of [lindex $iterms 0]] cx0 cy0 cx1 cy1
+    set distance [expr {abs(($cx0 + $cx1 - $px0 - $px1) / 2) + abs(($cy0 + $cy1 - $py0 - $py1) / 2)}]
+    dict lappend reach "[dict get $edge_of $name] ${direction}s" $distance
+    if {$direction eq "input" && $distance > $::env(PORT_BUFFER_REACH)} {
+      lappend far "$name [format %.1f $distance] um"
     }
   }
-  if {$direction eq "input" && [llength $iterms] == 0} {
-    lappend unread $name
-    continue
+  set spread {}
+  foreach key [lsort [dict keys $reach]] {
+    set distances [dict get $reach $key]
+    set line [format "%s %d, %.1f to %.1f um" $key [llength $distances] \
+      [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
+    if {[string match *outputs $key]} {
+      puts "INFO port_buffers: $line from pin to driver"
+    } else {
+      lappend spread $line
+    }
   }
-  if {[llength $iterms] != 1} {
-    lappend bare "$name ([llength $iterms] cells)"
-    continue
+  if {[llength $unread] > 0} {
+    puts "INFO port_buffers: [llength $unread] inputs read by no cell[some $unread]"
   }
-  set master [[[lindex $iterms 0] getInst] getMaster]
-  if {$direction eq "input" && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-    lappend bare "$name ([$master getName])"
-    continue
-  }
-  lassign [box_of $bterm] px0 py0 px1 py1
-  lassign [box_of [lindex $iterms 0]] cx0 cy0 cx1 cy1
-  set distance [expr {abs(($cx0 + $cx1 - $px0 - $px1) / 2) + abs(($cy0 + $cy1 - $py0 - $py1) / 2)}]
-  dict lappend reach "[dict get $edge_of $name] ${direction}s" $distance
-  if {$direction eq "input" && $distance > $::env(PORT_BUFFER_REACH)} {
-    lappend far "$name [format %.1f $distance] um"
-  }
+  verdict [expr {[llength $bare] == 0 && [llength $far] == 0 && [llength $spread] > 0}] port_buffers \
+    "[join $spread {, }], limit $::env(PORT_BUFFER_REACH) um, [llength $far] farther[some $far],\
+   [llength $bare] without a lone buffer[some $bare]"
 }
-set spread {}
-foreach key [lsort [dict keys $reach]] {
-  set distances [dict get $reach $key]
-  set line [format "%s %d, %.1f to %.1f um" $key [llength $distances] \
-    [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
-  if {[string match *outputs $key]} {
-    puts "INFO port_buffers: $line from pin to driver"
-  } else {
-    lappend spread $line
-  }
-}
-if {[llength $unread] > 0} {
-  puts "INFO port_buffers: [llength $unread] inputs read by no cell[some $unread]"
-}
-verdict [expr {[llength $bare] == 0 && [llength $far] == 0 && [llength $spread] > 0}] port_buffers \
-  "[join $spread {, }], limit $::env(PORT_BUFFER_REACH) um, [llength $far] farther[some $far],\
- [llength $bare] without a lone buffer[some $bare]"
 
 # signal layers: the settings, the database's own limit, pins, and every wire and via
 set limit [level_of $::env(SIGNAL_TOP_LAYER)]
