@@ -32,6 +32,9 @@ release     334ec97   whole, --release    +32.1     0           +9.8        n/a 
 gating-01   4901c01   routed, hold ECO    +23.0     0           +10.3 (3)   none (4)    n/a    22,387       50,553
 signoff-08  5001f93   whole sign-off      +31.4     0           +10.0       n/a         0      39,839 (5)   50,549
 release     ca7b69d   whole, --release    +31.4     0           +10.0       n/a         0      39,839 (5)   50,549
+spares-12   571316c   routed, hold ECO    +26.0     0           +10.3 (3)   none (4)    n/a    22,480       50,553
+signoff-09  571316c   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   50,549
+eco-trial   571316c   metal-only ECO      +33.2     0           +10.2       n/a         0 (7)  39,839 (5)   n/a
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -41,7 +44,9 @@ without room. (5) is the die area. The DRC figures of the route runs are the
 router's counts (route-01's all on the supply grid); those of the sign-off runs
 are the deck's judged markers in its sample of windows (signoff-02's all at the
 SRAM pins). (6) signoff-05 was stopped before its record; its slacks are the
-flow's own figure after the ECO.
+flow's own figure after the ECO. (7) eco-trial is the variant of the trial
+change on signoff-09's layout, with the sign-off's figures on the variant and
+its drc in its own draw of 81 windows.
 
 Records
 -------
@@ -91,6 +96,15 @@ Records
   (``release-1.1-report.txt``), and the own checks' damaged cases on its
   build (``own-check-cases.txt``).
 
-The picture of the routed layout of signoff-08 is ``layout.png``, with the clock gates marked, and the
+* ``signoff-09.rst``: the whole run of record of release 1.2, with the spare
+  islands, the bank gates fed from higher in the tree and the input buffers
+  beside their pins (``signoff-09-report.txt``, ``signoff.csv``); spares-12 is
+  the development build of the same commit, whose DEF it repeated.
+* ``eco-trial.rst``: the trial metal-only change on the 1.2 candidate and its
+  sign-off run of ten checks.
+* ``release-1.2.rst``: the release run of 1.2 (``release-1.2-report.txt``),
+  and the own checks' damaged cases on its build (``own-check-cases.txt``).
+
+The picture of the routed layout of signoff-09 is ``layout.png``, with the clock gates and the spare islands marked, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.

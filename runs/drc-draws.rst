@@ -185,3 +185,26 @@ rule. Each draw added fewer new windows, because the draw favors windows with
 many wires. The 237 windows never checked hold a median of 1 signal wire shape,
 against 2,986 in those checked, and lie mostly over and between the banks;
 they remain unchecked by any DRC run.
+
+Release 1.2
+-----------
+
+The layout of release 1.2 (run signoff-09, commit 571316c) was built anew with
+the spare islands, so only the windows drawn on it count. Three draws were run
+on the development build, whose final DEF equals signoff-09's byte for byte, at
+4 jobs, beside signoff-09's own draw and beside other runs:
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-09      none    81       81    81       0       39,605  in run
+seed1           1       81       51    132      0       39,608  41 min
+seed2           2       81       21    153      0       38,337  40 min
+seed3           3       81       15    168      0       40,000  34 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+The four draws checked 168 of the 405 windows and found no marker in a judged
+rule. The 237 windows never checked hold a median of 1 signal wire shape,
+against 3,129 in those checked, and lie mostly over and between the banks;
+they remain unchecked by any DRC run. The trial ECO's own run drew 81 windows
+of its variant, with no judged marker (``runs/eco-trial.rst``).
