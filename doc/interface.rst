@@ -99,6 +99,14 @@ No offset is sent for a channel until all four phases have been written since
 its last reset or switch, and until a pass after that has given a valid result.
 Offsets of one channel are at least six of its symbols apart.
 
+Timing hold (release 1.3). While the core's copy of CTRL[3] OFFSET_HOLD is 1,
+a result applied at t0 updates the center as above, but no offset is due: no
+offset_valid follows and PENDING stays 0. An offset sent before the bit was set
+is not withdrawn; its switch happens as above. The core's copy follows a write
+of CTRL within the crossing time of "Configuration and status crossing", and
+each result is applied under one value of it. Offsets resume with the first
+result applied once the core's copy is 0.
+
 Estimate requests
 -----------------
 
@@ -152,8 +160,11 @@ two-cycle ERROR response and changes nothing. Writes to read-only registers are 
 =======  ===========  ====  ============  ==========================================
 offset   name         type  reset         fields
 =======  ===========  ====  ============  ==========================================
-0x00     ID           RO    0x5143_01LL   [7:0] lanes L, [31:8] 0x514301
-0x04     CTRL         RW    0x0000_0002   [2:0] SMOOTH_SHIFT
+0x00     ID           RO    0x5143_02LL   [7:0] lanes L, [15:8] revision (0x02
+                                          from release 1.3, 0x01 before),
+                                          [31:16] 0x5143
+0x04     CTRL         RW    0x0000_0002   [2:0] SMOOTH_SHIFT, [3] OFFSET_HOLD
+                                          (release 1.3)
 0x08     DETECT       RW    0x0100_201A   [7:0] THRESHOLD (fraction of the previous
                                           peak, /256), [15:8] PRE_SPAN (bins),
                                           [23:16] TARGET (signed bins),

@@ -214,7 +214,9 @@ time, if abs(e - TARGET) > TOLERANCE (bins), the detector computes
     s = floor((4 x (e - TARGET) + 3) / 6)
 
 that is 2(e - TARGET)/3 rounded half up, sends offset_value = 16 x s for the
-channel on the offset port, and sets pending. s lies in [-255, 255].
+channel on the offset port, and sets pending. s lies in [-255, 255]. From
+release 1.3, no offset is due while the core's copy of CTRL[3] OFFSET_HOLD is
+1: the center is applied, and no offset is sent and no pending set.
 
 A result is always applied whole, its center with its own offset decision. A
 result stored while an earlier one of the channel is still waiting replaces
@@ -554,6 +556,77 @@ metal-only ECO: the base layers carry spare islands ("Spare cells and ECO"),
 and a scripted stage connects spares in the metal layers. The layout is rebuilt
 on the same outline, with each bank gate fed from higher in the tree and the
 input buffers beside their pins ("Clocking").
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the function in two places, and is made as a metal-only
+change on the base layers of release 1.2: the same cells in the same places,
+with spare cells of the base connected in the metal layers.
+
+* **CTRL[3] OFFSET_HOLD** (RW, reset 0) holds the FFT timing while a tuner is
+  retuned. While the core's copy of the bit is 1, the detector sends no timing
+  offset and sets no pending. A result is still applied as usual, its center
+  included, and only its offset decision is dropped. An offset already sent is
+  not withdrawn, and its switch happens as before. Offsets resume with the
+  first result applied after the core's copy of the bit is 0 again.
+* **ID[15:8] is the revision**: 0x01 up to release 1.2 and 0x02 from release
+  1.3, so ID reads 0x5143_02LL. ID[31:16] stays 0x5143 and ID[7:0] the lane
+  count.
+
+The bit travels to the core with the rest of the configuration. It is bit 319
+of the holding register and of the core's copy in ``config_sync``, so the core
+never loads a mixed configuration, and it reaches the core within the crossing
+time of "Configuration and status crossing". A result is applied at one core
+edge: its center, the clearing of its result, and the pending and offset
+decision are all registered at that edge, from the one value of the core's
+copy that stands in that cycle. The hold term is an AND of the registered
+offset decision of the applying channel with the inverted bit, ahead of both
+the pending set and the divider that computes the offset. The offset port's
+register, the switch and its count are untouched.
+
+The RTL change is the least that the function needs: three flip-flops (the
+register bit, its holding bit and its core copy) and the gates of their load
+enables, the read-back of the bit, the hold term, and the revision's two bits
+in the read multiplexer.
+
+Spares taken
+^^^^^^^^^^^^
+
+The change takes the following spares of the base. Each flip-flop is clocked
+from a leaf of its own clock: the register bit from the register file's gated
+clock, the holding bit from the free fabric clock, and the core copy from the
+copy's gated clock, whose enable it shares with the other 319 bits of the copy.
+
+=====================  =====================  ========================================
+function               spares                 note
+=====================  =====================  ========================================
+register bit           1 SDFHx1, 1 AOI22,     stored inverted, so that its QN is the
+                       1 INV, 1 NAND2         bit; the NAND2 takes the synchronous
+                                              reset
+read-back of CTRL[3]   1 OAI21                ORs the word-1 select and the bit into the
+                                              read data of bit 3
+holding bit            1 SDFHx1, 1 AOI22      the copy-start select, stored inverted
+core copy              1 SDFHx1, 1 NAND2      the copy's load term with its reset
+hold term              1 NOR2, 1 INV          on the selected offset decision
+revision               1 NAND2 and one input  bit 9 gains the word-0 term; the word-0
+                       moved to a tie cell    input of bit 8 moves to a low tie
+=====================  =====================  ========================================
+
+Each flip-flop taken into use joins the nearest scan chain in the metal
+layers, between two cells of that chain. The islands taken are given with the
+ECO's record in the README.
+
+Later releases
+^^^^^^^^^^^^^^
+
+The revision is folded into the read multiplexer, so changing it in metal
+takes a gate. A later release that is laid out again from its RTL can make the
+revision cheap to change: the eight revision bits would each be driven by a
+tie cell of their own, kept apart by a keep attribute, placed beside the
+read multiplexer of ID and left out of logic optimization, so that a later
+metal-only release changes a bit by moving one wire from the low tie to the
+high one. Release 1.3 does not build this.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -170,6 +170,7 @@ package ce_model_pkg;
 
     // configuration
     int smooth_shift;
+    bit offset_hold;
     int threshold;
     int pre_span;
     int target;
@@ -286,6 +287,7 @@ package ce_model_pkg;
       int n;
       if (address == ADDR_CTRL) begin
         smooth_shift = int'(data[2:0]);
+        offset_hold = data[3];
       end else if (address == ADDR_DETECT) begin
         threshold = int'(data[7:0]);
         pre_span = int'(data[15:8]);
@@ -407,7 +409,8 @@ package ce_model_pkg;
       result_ready[ch] = 0;
       center[ch] = result_center[ch];
       distance = result_earliest[ch] - target;
-      if (distance > tolerance || -distance > tolerance) begin
+      // release 1.3: while OFFSET_HOLD is set, the center is applied and the offset decision dropped
+      if ((distance > tolerance || -distance > tolerance) && !offset_hold) begin
         shift = int'(floor_div(4 * distance + 3, 6));
         offset_sent = 1;
         offset_channel = ch;

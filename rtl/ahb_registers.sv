@@ -18,11 +18,12 @@ module ahb_registers #(
   output logic [31:0]  ahb_hrdata,
   output logic         ahb_hresp,
 
-  output logic [318:0] config_value,
+  output logic [319:0] config_value,
   input  logic [101:0] status_value
 );
 
-  localparam logic [31:0] IDENTITY = {24'h514301, 8'(LANES)};
+  // ID: 0x5143, the revision (0x02 from release 1.3) and the lane count
+  localparam logic [31:0] IDENTITY = {16'h5143, 8'h02, 8'(LANES)};
 
   // reset values
   localparam logic [2:0]       SMOOTH_SHIFT_RESET = 3'd2;
@@ -49,6 +50,8 @@ module ahb_registers #(
 
   logic             register_clk;
   logic [2:0]       smooth_shift;
+  logic             offset_hold;
+  logic             offset_hold_next;
   logic [27:0]      detect;
   logic [8:0][31:0] coef;
   logic [2:0]       smooth_shift_next;
@@ -89,6 +92,7 @@ module ahb_registers #(
   end
 
   assign smooth_shift_next = write_ctrl ? ahb_hwdata[2:0] : smooth_shift;
+  assign offset_hold_next = write_ctrl ? ahb_hwdata[3] : offset_hold;
   assign detect_next = write_detect ? ahb_hwdata[27:0] : detect;
 
   always_comb begin
@@ -107,23 +111,25 @@ module ahb_registers #(
   always_ff @(posedge register_clk) begin
     if (!ahb_hresetn) begin
       smooth_shift <= SMOOTH_SHIFT_RESET;
+      offset_hold <= 1'b0;
       detect <= DETECT_RESET;
       coef <= COEF_RESET;
     end else begin
       smooth_shift <= smooth_shift_next;
+      offset_hold <= offset_hold_next;
       detect <= detect_next;
       coef <= coef_next;
     end
   end
 
-  assign config_value = {coef, detect, smooth_shift};
+  assign config_value = {offset_hold, coef, detect, smooth_shift};
 
   // read data, including a write in its data phase
   always_comb begin
     read_value = '0;
     case (word)
       6'd0: read_value = IDENTITY;
-      6'd1: read_value = {29'd0, smooth_shift_next};
+      6'd1: read_value = {28'd0, offset_hold_next, smooth_shift_next};
       6'd2: read_value = {4'd0, detect_next};
       6'd20: read_value = {30'd0, status_value[101:100]};
       default: begin

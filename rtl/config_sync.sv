@@ -1,5 +1,5 @@
 module config_sync #(
-  parameter int WIDTH = 319,
+  parameter int WIDTH = 320,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             fabric_clk,

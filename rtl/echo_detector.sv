@@ -9,6 +9,7 @@ module echo_detector #(
   input  logic [7:0]          pre_span,
   input  logic [7:0]          target,
   input  logic [3:0]          tolerance,
+  input  logic                offset_hold,
 
   input  logic                sym_start_valid,
   input  logic [1:0]          sym_start_channel,
@@ -323,7 +324,8 @@ module echo_detector #(
 
   assign start_apply = event_start_valid && !switch_due_q[start_channel] && result_valid_q[start_channel] && result_ready_q[start_channel];
   assign start_error = error_q[start_channel];
-  assign start_offset = offset_due_q[start_channel];
+  // while the core's copy of OFFSET_HOLD is set, an applied result drops its offset decision
+  assign start_offset = offset_due_q[start_channel] && !offset_hold;
   assign pending_set = start_apply && start_offset ? 4'b0001 << start_channel : 4'b0000;
 
   always_ff @(posedge state_clk) begin

@@ -48,8 +48,9 @@ module quemado_ce #(
   output logic [7:0]  scan_out
 );
 
-  // register reset values, h(17) first and smooth_shift last
-  localparam logic [318:0] CONFIG_RESET = {
+  // register reset values, offset_hold first, then h(17), and smooth_shift last
+  localparam logic [319:0] CONFIG_RESET = {
+    1'b0,
     16'sd180, -16'sd1573, 16'sd12586, 16'sd6293, -16'sd1259, 16'sd157,
     16'sd157, -16'sd1259, 16'sd6293, 16'sd12586, -16'sd1573, 16'sd180,
     16'sd0, 16'sd0, 16'sd0, 16'sd16384, 16'sd0, 16'sd0,
@@ -75,8 +76,8 @@ module quemado_ce #(
   assign running = sweep_done & ~rst;
 
   // configuration and status
-  logic [318:0] config_fabric;
-  logic [318:0] config_core;
+  logic [319:0] config_fabric;
+  logic [319:0] config_core;
   logic [101:0] status_core;
   logic [101:0] status_fabric;
 
@@ -101,7 +102,7 @@ module quemado_ce #(
   );
 
   config_sync #(
-    .WIDTH       (319),
+    .WIDTH       (320),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_sync (
     .fabric_clk   (fabric_clk),
@@ -233,6 +234,7 @@ module quemado_ce #(
     .pre_span          (config_core[18:11]),
     .target            (config_core[26:19]),
     .tolerance         (config_core[30:27]),
+    .offset_hold       (config_core[319]),
     .sym_start_valid   (sym_start_valid),
     .sym_start_channel (sym_start_channel),
     .sym_end_valid     (sym_end_valid),
