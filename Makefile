@@ -49,6 +49,7 @@ define stamp
 endef
 
 include tools/tools.mk
+include flow/base.mk
 -include flow/flow.mk
 -include flow/views.mk
 include flow/eco_metal.mk
@@ -78,11 +79,13 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole layout from the sources, then the whole sign-off run and the project's own checks;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the synthesis of the RTL and the base layout side by side, then the metal-only change, the
+# whole sign-off run and the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+signoff:
+	$(MAKE) -j2 synth base
+	$(MAKE) check-base gds views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks
@@ -96,8 +99,8 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases check-spares-placed \
-    check-spares-placed-cases scan-shift scan-shift-cases gating gating-cases
+# the layout checks need release 1.2's commit for the base, so they run in make signoff
+ci-flow: equiv gating gating-cases
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -112,8 +115,10 @@ $(BUILD)/equiv/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 # the routed layout, for runs/layout.png
 routed-picture: $(FINAL_DIR)/layout.png
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@ > $(LOG_DIR)/routed_picture.log 2>&1 || \
+# with the spares in use and the nets of the metal-only change marked
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.py $(PLACE_DIR)/spares_used.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PLACE_DIR)/spares_used.txt $(PLACE_DIR)/eco_nets.txt \
+	    > $(LOG_DIR)/routed_picture.log 2>&1 || \
 	    { tail -n 30 $(LOG_DIR)/routed_picture.log; exit 1; }
 	test -s $@
 

@@ -841,15 +841,16 @@ cells are cells of the base layers too, so they stay where they are.
 =========================  ==================================================
 input                      file
 =========================  ==================================================
-routed database            ``place/12_final.odb`` of the release
-parasitics before          ``place/11_eco.spef`` of the release
+routed database            ``place/12_final.odb`` of the base
+parasitics before          ``place/11_eco.spef`` of the base
 connection list            one pin a line (``ECO_PATCH``)
 =========================  ==================================================
 
 Each line of the connection list names a pin, the net that it joins and the
 net that it leaves. A net is given by its name, by a pin of the release
 (``pin:INSTANCE/PIN``, the net on that pin before the change), as a new net
-(``new:NAME``) or as a clock (``leaf:PORT``). The net that the pin leaves is
+(``new:NAME``) or as a clock (``leaf:PORT``, or ``leaf:`` and a clock gate's
+output pin). The net that the pin leaves is
 given in the same way, or as ``tie`` for a spare input on its island's tie
 net, or ``open`` for a spare output. A pin of a cell that is not a spare can
 be moved from one net to another, which is how the loads of a changed signal
@@ -867,9 +868,13 @@ Clock pins
 ``leaf:PORT`` connects a spare flip-flop to the nearest leaf net of that
 clock's own tree: a net reached from the port through buffers and an even
 number of inverters, with register clock pins on it. Nets behind a clock gate
-are left out, because a register there would take the gate's enable, which
-the changed RTL does not have. The spare then has the arrival of its
-neighbours on that leaf, and its clock wire is a few micrometres long.
+are left out, because a register there would take the gate's enable. A
+register that the changed RTL puts behind a gate takes ``leaf:`` and the gate's
+output pin instead, and then the leaves of that gate's tree. Nearest means the
+nearest register on the leaf, so that a net which also feeds the next level of
+buffers, and arrives early, is not taken for its buffer's sake. The spare then
+has the arrival of its neighbours on that leaf, and its clock wire is a few
+micrometres long.
 
 Hold
 ^^^^
@@ -901,32 +906,45 @@ routed database            ``place/12_final.odb``
 DEF and netlist            ``final/quemado_ce.def``, ``final/quemado_ce.v``
 GDS                        ``final/quemado_ce.gds``
 parasitics after           ``place/eco_metal.spef``
+spares taken into use      ``place/spares_used.txt``
+scan chains                ``place/scan_chains.csv``, walked again
+nets routed again          ``place/eco_nets.txt``
+record                     ``place/reports/eco_metal_record.txt``
+paths of the flip-flops    ``place/reports/eco_metal_paths.rpt``
 views                      ``views/`` as ``make views`` writes them
 reports and log            ``place/reports/eco_metal_*``, ``place/logs/``
 =========================  ==================================================
 
-``make eco-metal ECO_NAME=NAME`` runs the stage on the release in ``build``,
-with the list ``tests/eco_NAME/connections.txt``, into ``build/eco_NAME``.
-``make eco-metal-views`` then merges the GDS and writes the views there. The
-release's own files are never written, and the stage refuses a variant folder
-that is the release's.
+With ``LAYOUT = metal``, the default from release 1.3, the layout stages of the
+flow do not run. ``make base`` lays out the base release again from its own
+commit in ``build/base/source``, and the variant takes ``build/place`` and
+``build/final``, so that every check and view reads it where it read the
+release before. The stage's inputs are stamped by content like every stage,
+and the base is never written.
+
+The record gives the spares taken into use, the cells added, removed, resized
+and moved (the stage stops on any), the nets routed again and the wire length
+that they added, whether detailed routing stopped with DRT-1231 (a pin
+without access point, which the stage would then meet by removing the wires
+of the nets named and routing again), and the stage's time.
 
 Sign-off of a change
 ^^^^^^^^^^^^^^^^^^^^
 
-A change has its own sign-off configuration with the locked limits of the
-block (``signoff/quemado_ce_eco.toml``). Its ``[frozen]`` table names the
-release's final DEF and keeps the base layers, the pins, the pin order and the
-outline. The changed RTL lies in a patch against ``rtl/``, which make applies
-to a copy of the sources. That copy is synthesized again, and its design file
-names the copy. The equivalence check proves the patched netlist equal to that
-synthesis, and the RTL check compares it with the changed RTL. The RTL of the
-release is left as it is, so ``make gds`` still rebuilds the release's
-database.
+The block's configuration (``signoff/quemado_ce.toml``) describes the variant.
+Its ``[frozen]`` table names the rebuilt base's final DEF and keeps the base
+layers, the pins, the pin order and the outline. The RTL of record is
+``rtl/``, synthesized as usual, and the equivalence check proves the variant's
+netlist equal to that synthesis, while the RTL check compares it with the RTL.
+A register that a spare now stands for is named by the spare's instance where
+the configuration names registers, with the reason.
 
-The trial change of release 1.2, ``make eco-trial``, is kept in
-``tests/eco_trial/`` and recorded in ``runs/eco-trial.rst``. Its RTL change is
-not part of the design.
+Scan of the spares
+^^^^^^^^^^^^^^^^^^
 
-A spare flip-flop that a change takes into use stays off the scan chains, so
-scan does not test it, and the eight chains keep their lengths.
+Each spare flip-flop taken into use joins the nearest scan chain in the metal
+layers, between two flip-flops of its own clock leaf: its scan input takes the
+net that fed the second one, its scan enable the second one's enable net, and
+its output feeds the second one's scan input. The stage walks the chains from
+each scan input again and writes their order, which the shift simulation of
+the final netlist and the layout check then hold.

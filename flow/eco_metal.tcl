@@ -7,7 +7,11 @@ add_shift_mode
 set_propagated_clock [all_clocks]
 bank_hold_margin
 set reports $::env(REPORTS_DIR)
-set variant $::env(ECO_DIR)
+set variant_place $::env(ECO_PLACE_DIR)
+set variant_final $::env(ECO_FINAL_DIR)
+if {[file normalize $variant_place] eq [file normalize $::env(PLACE_DIR)]} {
+  error "the variant would overwrite the base in $::env(PLACE_DIR)"
+}
 
 read_spef $::env(ECO_BASE_SPEF)
 report_corners eco_metal_before
@@ -16,6 +20,9 @@ proc find_pin {reference} {
   set cut [string last / $reference]
   set name [string range $reference 0 [expr {$cut - 1}]]
   set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$cut < 1 || $inst eq "NULL"} {
     error "no instance $name for pin $reference"
   }
@@ -51,16 +58,18 @@ proc drives_clock {inst} {
   return 0
 }
 
-# leaf nets of a clock's own tree: reached from the port through buffers and an even number
-# of inverters, with register clock pins on them; the nets behind a clock gate are left out,
-# because a register there would take the gate's enable
-proc clock_leaves {port} {
-  set bterm [[block] findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no clock port $port"
+# leaf nets of a clock's own tree: reached from the port, or from a clock gate's output, through
+# buffers and an even number of inverters, with register clock pins on them; the nets behind
+# another clock gate are left out, because a register there would take that gate's enable
+proc clock_leaves {root} {
+  set bterm [[block] findBTerm $root]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set net [find_net $root]
   }
   set leaves {}
-  set pending [list [$bterm getNet] 0]
+  set pending [list $net 0]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net inversions]
     set sinks 0
@@ -98,6 +107,10 @@ proc nearest_leaf {port inst} {
   set best_distance 0
   foreach net [clock_leaves $port] {
     foreach iterm [$net getITerms] {
+      # registers only: a net that also feeds the next level of buffers arrives early
+      if {[$iterm getSigType] ne "CLOCK" || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
       lassign [inst_center [$iterm getInst]] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
       if {$best eq "NULL" || $distance < $best_distance} {
@@ -109,7 +122,7 @@ proc nearest_leaf {port inst} {
   if {$best eq "NULL"} {
     error "clock $port has no leaf net"
   }
-  puts [format "%s joins leaf net %s of %s, whose nearest pin is %.2f um away" \
+  puts [format "%s joins leaf net %s of %s, whose nearest register is %.2f um away" \
     [$inst getName] [$best getName] $port [to_um $best_distance]]
   return $best
 }
@@ -130,6 +143,53 @@ proc tie_net {net} {
   }
   return [expr {$drivers == 1}]
 }
+
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
+# scan flip-flops that a net reaches through buffers, inverters and lockup latches, with the
+# latches passed on the way
+proc scan_successors {net} {
+  set found {}
+  set latches 0
+  set pending [list $net]
+  set visited [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master]} {
+        incr latches [string match DLL* $master]
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $found $latches]
+}
+
+set lengths_before [wire_lengths]
 
 # cells before the change
 set cells [dict create]
@@ -284,15 +344,95 @@ if {$changed > 0 || [llength [[block] getInsts]] != [dict size $cells]} {
   error "the patch added, removed or moved cells ($changed changed)"
 }
 
+# spares taken into use: those that the list names, and the tie cells that now drive a pin of
+# the design
+set used [dict create]
+foreach {iterm net present} $lines {
+  set inst [$iterm getInst]
+  if {[string match $::env(SPARE_PATTERN) [$inst getName]]} {
+    dict set used [$inst getName] 1
+  }
+  if {$net in $created} {
+    set net [[block] findNet $net]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] eq "OUTPUT" && [string match $::env(SPARE_PATTERN) [[$driver getInst] getName]]} {
+      dict set used [[$driver getInst] getName] 1
+    }
+  }
+}
+file mkdir $variant_place
+set listing [open $variant_place/spares_used.txt w]
+foreach name [lsort [dict keys $used]] {
+  puts $listing $name
+}
+close $listing
+set listing [open $variant_place/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $listing [string map {\\ ""} $name]
+}
+close $listing
+
+# the chains walked again from each scan input, with the spare flip-flops that joined them
+set listing [open $variant_place/scan_chains.csv w]
+puts $listing "chain,scan_in,scan_out,length,lockup_latches,instances"
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set scan_in "$::env(SCAN_IN_PORTS)\[$chain\]"
+  set scan_out "$::env(SCAN_OUT_PORTS)\[$chain\]"
+  set net [[[block] findBTerm [string map {\\ ""} $scan_in]] getNet]
+  set names {}
+  set latches 0
+  while 1 {
+    lassign [scan_successors $net] found passed
+    incr latches $passed
+    if {[llength $found] == 0} {
+      break
+    }
+    if {[llength $found] > 1} {
+      error "chain $chain branches after [llength $names] flip-flops"
+    }
+    set flop [lindex $found 0]
+    if {[lsearch -exact $names [string map {\\ ""} [$flop getName]]] >= 0} {
+      error "chain $chain meets [$flop getName] again"
+    }
+    lappend names [string map {\\ ""} [$flop getName]]
+    set net [[$flop findITerm QN] getNet]
+  }
+  puts $listing "$chain,[string map {\\ ""} $scan_in],[string map {\\ ""} $scan_out],[llength $names],$latches,[join $names { }]"
+}
+close $listing
+
+# the stage's record
+set lengths_after [wire_lengths]
+set added 0
+set moved_wires 0
+dict for {name length} $lengths_after {
+  set before [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]
+  set added [expr {$added + $length - $before}]
+  if {$length != $before && ![dict exists $touched $name]} {
+    incr moved_wires
+  }
+}
+set record [open $reports/eco_metal_record.txt w]
+puts $record "spares used: [dict size $used]"
+foreach name [lsort [dict keys $used]] {
+  puts $record "  [format %-24s $name] [[[[block] findInst $name] getMaster] getName]"
+}
+puts $record "cells added 0, removed 0, resized 0, moved 0 (of [dict size $cells])"
+puts $record "nets rerouted: [dict size $touched] touched, and $moved_wires more whose wire length changed"
+puts $record [format "wire length added: %.2f um" [to_um $added]]
+puts $record "detailed routing stopped with DRT-1231: no"
+close $record
+
 # the database and DEF are written ahead of extraction, which drops the router's patches
-file mkdir $variant/place $variant/final
-write_db $variant/place/12_final.odb
-write_def $variant/final/$::env(DESIGN_NAME).def
-write_verilog $variant/final/$::env(DESIGN_NAME).v
+file mkdir $variant_place $variant_final
+write_db $variant_place/12_final.odb
+write_def $variant_final/$::env(DESIGN_NAME).def
+write_verilog $variant_final/$::env(DESIGN_NAME).v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $variant/place/eco_metal.spef
-read_spef $variant/place/eco_metal.spef
+write_spef $variant_place/eco_metal.spef
+read_spef $variant_place/eco_metal.spef
 report_corners eco_metal
 
 # paths into and out of the flops that the patch touched
@@ -307,7 +447,7 @@ set report [open $reports/eco_metal_paths.rpt w]
 close $report
 foreach name $flops {
   set cell [get_cells [string map {[ \\[ ] \\]} $name]]
-  foreach scene {slow fast} {
+  foreach scene {slow fast shift_slow shift_fast} {
     foreach side {max min} {
       foreach direction {-to -from} {
         report_checks -corner $scene -path_delay $side $direction $cell \
@@ -317,4 +457,8 @@ foreach name $flops {
   }
 }
 
-puts "metal-only change took [expr {[clock seconds] - $started}] s"
+set seconds [expr {[clock seconds] - $started}]
+set record [open $reports/eco_metal_record.txt a]
+puts $record "stage time: $seconds s"
+close $record
+puts "metal-only change took $seconds s"

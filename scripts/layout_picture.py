@@ -23,6 +23,8 @@ STRAP_COLORS = {"VDD": "#d00000", "VSS": "#0030d0"}
 DIE_COLOR = "#404040"
 GATE_COLOR = "#000000"
 SPARE_COLOR = "#e0007a"
+USED_SPARE_COLOR = "#ffb000"
+ECO_NET_COLOR = "#00a050"
 
 IMAGE_WIDTH = 200
 PIN_MARK = 3.0
@@ -32,6 +34,8 @@ CELL_GROW = 0.25
 STRAP_WIDTH = 0.5
 GATE_MARK = 6.0
 SPARE_GROW = 0.8
+USED_SPARE_GROW = 1.6
+ECO_WIRE_WIDTH = 1.2
 
 
 def setting(name):
@@ -203,7 +207,34 @@ def text_region(string, origin, height):
     return region.transformed(db.ICplxTrans(scale, 0, False, origin.x, origin.y))
 
 
-def main(def_file, image_file):
+def read_list(path):
+    if path is None:
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
+
+def routed_segments(text, names):
+    """Wire segments of the named nets, from the DEF's routing statements."""
+    section = def_section(text, "NETS")
+    segments = []
+    found = set()
+    for statement in section.split(";\n"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or plain(head.group(1)) not in names:
+            continue
+        found.add(plain(head.group(1)))
+        for part in re.split(r"\+ (?:ROUTED|FIXED|COVER)|\bNEW\b", statement)[1:]:
+            previous = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", part):
+                point = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
+                if previous is not None and point != previous:
+                    segments.append((previous, point))
+                previous = point
+    return segments, found
+
+
+def main(def_file, image_file, used_file=None, nets_file=None):
     lef_files = [os.path.abspath(path) for path in
                  setting("TECH_LEF") + setting("SC_LEF") + setting("ADDITIONAL_LEFS")]
     for path in lef_files + [def_file]:
@@ -252,6 +283,10 @@ def main(def_file, image_file):
     die_layer = picture.layer(30, 0)
     gate_layer = picture.layer(32, 0)
     spare_layer = picture.layer(33, 0)
+    used_spare_layer = picture.layer(34, 0)
+    eco_net_layer = picture.layer(35, 0)
+    used_spares = read_list(used_file)
+    eco_nets = read_list(nets_file)
     legend_text_layer = picture.layer(31, 0)
 
     group_boxes = [[] for group in UNIT_GROUPS]
@@ -260,10 +295,13 @@ def main(def_file, image_file):
     banks = []
     gates = []
     islands = {}
+    used_boxes = []
     for name, master in cells.items():
         if master.startswith("ICG"):
             gates.append(boxes[name].center())
         island = re.match(r"spare_(\d+)_", name)
+        if name in used_spares:
+            used_boxes.append(boxes[name])
         if island:
             islands[island.group(1)] = islands.get(island.group(1), db.Box()) + boxes[name]
             continue
@@ -301,6 +339,21 @@ def main(def_file, image_file):
     spare_grow = int(SPARE_GROW * 1000)
     for box in islands.values():
         canvas.shapes(spare_layer).insert(box.enlarged(spare_grow, spare_grow))
+    missing = used_spares - {name for name in cells if name in used_spares}
+    if missing:
+        sys.exit(f"spares in use not in {def_file}: {' '.join(sorted(missing))}")
+    used_grow = int(USED_SPARE_GROW * 1000)
+    for box in used_boxes:
+        canvas.shapes(used_spare_layer).insert(box.enlarged(used_grow, used_grow))
+
+    # the nets of a metal-only change, as their routed wires drawn wide
+    segments, found = routed_segments(text, eco_nets)
+    if eco_nets - found:
+        sys.exit(f"nets not routed in {def_file}: {' '.join(sorted(eco_nets - found))}")
+    half_wire = int(ECO_WIRE_WIDTH * 500)
+    for (x0, y0), (x1, y1) in segments:
+        canvas.shapes(eco_net_layer).insert(db.Box(min(x0, x1) - half_wire, min(y0, y1) - half_wire,
+                                                   max(x0, x1) + half_wire, max(y0, y1) + half_wire))
 
     # slice outlines, from the regions that the placement script wrote
     regions = read_regions(text)
@@ -357,6 +410,10 @@ def main(def_file, image_file):
     entries.append(("slice", slice_layer))
     entries.append(("clock gate", gate_layer))
     entries.append(("spare island", spare_layer))
+    if used_spares:
+        entries.append(("spare in use", used_spare_layer))
+    if eco_nets:
+        entries.append(("ECO net", eco_net_layer))
     entries += [(f"{net} strap", layer) for net, layer in strap_layers.items()]
     row_pitch = int(2.2 * TEXT_HEIGHT * 1000)
     swatch = int(TEXT_HEIGHT * 1000)
@@ -400,6 +457,8 @@ def main(def_file, image_file):
     show(slice_layer, SLICE_COLOR, pattern=1)
     show(gate_layer, GATE_COLOR, pattern=1, width=2)
     show(spare_layer, SPARE_COLOR, width=0)
+    show(eco_net_layer, ECO_NET_COLOR, width=0)
+    show(used_spare_layer, USED_SPARE_COLOR, width=1)
     show(pin_layer, PIN_COLOR, width=0)
     show(die_layer, DIE_COLOR, pattern=1)
     show(legend_text_layer, "#000000", width=0)
@@ -417,10 +476,12 @@ def main(def_file, image_file):
         print(f"{label:12s} {color} {count:6d} cells")
     for unit in units:
         print(f"unit {unit}: {unit_counts.get(unit, 0)} cells")
+    if used_spares or eco_nets:
+        print(f"{len(used_boxes)} spares in use, {len(found)} ECO nets in {len(segments)} wire segments")
     print(f"wrote {image_file}: {IMAGE_WIDTH} x {height} pixels")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py DEF PNG")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 5):
+        sys.exit("usage: layout_picture.py DEF PNG [SPARES_USED ECO_NETS]")
+    main(*sys.argv[1:])

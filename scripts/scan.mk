@@ -1,6 +1,7 @@
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_FINAL_DIR := $(BUILD)/scan_shift_final
 SCAN_LISTING := $(PLACE_DIR)/scan_chains.csv
+SCAN_PLACED_LISTING ?= $(SCAN_LISTING)
 SCAN_BENCH := scripts/scan_shift.sv
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
 
@@ -26,16 +27,24 @@ $(SCAN_SHIFT_DIR)/cells.v: $(PLACED_NETLIST) scripts/cell_models.py
 $(SCAN_SHIFT_FINAL_DIR)/cells.v: $(FINAL_NETLIST) scripts/cell_models.py
 	$(cell_models)
 
-# the chains keep their lengths through routing, so the final netlist is held to the stitch listing
-$(SCAN_SHIFT_DIR)/lengths.f: $(SCAN_LISTING)
-	@mkdir -p $(@D)
-	awk -F, 'NR > 1 { printf "+length%d=%d\n", $$1, $$4 }' $< > $@
-	test $$(wc -l < $@) -eq $(SCAN_CHAINS)
+# the placed netlist is held to the stitch listing, and the final one to the listing of the
+# routed chains, which a metal-only change renews
+define chain_lengths
+@mkdir -p $(@D)
+awk -F, 'NR > 1 { printf "+length%d=%d\n", $$1, $$4 }' $< > $@
+test $$(wc -l < $@) -eq $(SCAN_CHAINS)
+endef
+
+$(SCAN_SHIFT_DIR)/lengths.f: $(SCAN_PLACED_LISTING)
+	$(chain_lengths)
+
+$(SCAN_SHIFT_FINAL_DIR)/lengths.f: $(SCAN_LISTING)
+	$(chain_lengths)
 
 # the simulation of netlist $(1) with the models in folder $(3) must report every chain, and report it good
 define scan_shift
 printf '%s\n' $(3)/cells.v $(SCAN_OWN_MODELS) $(1) $(SCAN_BENCH) > $(2).f && \
-    $(call simulate,scan_shift_tb,$(2).f,$(SCAN_SHIFT_DIR)/lengths.f) > $(2).log 2>&1 && \
+    $(call simulate,scan_shift_tb,$(2).f,$(3)/lengths.f) > $(2).log 2>&1 && \
     grep -qx '$(SCAN_CHAINS) passed, 0 failed' $(2).log
 endef
 
@@ -51,7 +60,7 @@ $(SCAN_SHIFT_DIR)/verdict: $(SCAN_SHIFT_DIR)/cells.v $(SCAN_SHIFT_DIR)/lengths.f
     $(SCAN_BENCH) $(SCAN_OWN_MODELS) tools/tools.mk
 	$(call shift_verdict,$(PLACED_NETLIST),$(SCAN_SHIFT_DIR))
 
-$(SCAN_SHIFT_FINAL_DIR)/verdict: $(SCAN_SHIFT_FINAL_DIR)/cells.v $(SCAN_SHIFT_DIR)/lengths.f $(FINAL_NETLIST) \
+$(SCAN_SHIFT_FINAL_DIR)/verdict: $(SCAN_SHIFT_FINAL_DIR)/cells.v $(SCAN_SHIFT_FINAL_DIR)/lengths.f $(FINAL_NETLIST) \
     $(SCAN_BENCH) $(SCAN_OWN_MODELS) tools/tools.mk
 	$(call shift_verdict,$(FINAL_NETLIST),$(SCAN_SHIFT_FINAL_DIR))
 
@@ -63,7 +72,7 @@ define shift_cases
 @mkdir -p $(2)/cases
 @for case in $(SCAN_CASES); do \
     name=$$(basename $$case .tcl); \
-    CASE_IN=$(1) CASE_LISTING=$(SCAN_LISTING) CASE_OUT=$(2)/cases/$$name.v \
+    CASE_IN=$(1) CASE_LISTING=$(3) CASE_OUT=$(2)/cases/$$name.v \
         $(PNR) $$case > $(2)/cases/$$name.make.log 2>&1 || \
         { echo "$$name: the broken netlist was not written"; exit 1; }; \
     if { $(call scan_shift,$(2)/cases/$$name.v,$(2)/cases/$$name,$(2)); }; then \
@@ -76,7 +85,7 @@ done
 endef
 
 scan-shift-cases: $(PLACE_DIR)/9_scan_stitch.odb $(SCAN_SHIFT_DIR)/cells.v $(SCAN_SHIFT_DIR)/lengths.f
-	$(call shift_cases,$<,$(SCAN_SHIFT_DIR))
+	$(call shift_cases,$<,$(SCAN_SHIFT_DIR),$(SCAN_PLACED_LISTING))
 
-scan-shift-final-cases: $(PLACE_DIR)/12_final.odb $(SCAN_SHIFT_FINAL_DIR)/cells.v $(SCAN_SHIFT_DIR)/lengths.f
-	$(call shift_cases,$<,$(SCAN_SHIFT_FINAL_DIR))
+scan-shift-final-cases: $(PLACE_DIR)/12_final.odb $(SCAN_SHIFT_FINAL_DIR)/cells.v $(SCAN_SHIFT_FINAL_DIR)/lengths.f
+	$(call shift_cases,$<,$(SCAN_SHIFT_FINAL_DIR),$(SCAN_LISTING))
