@@ -36,6 +36,28 @@ foreach file [list $::env(CHECK_DB) $::env(SPARE_LISTING)] {
     finish
   }
 }
+
+# spares that a change took into use, one name a line; no list means none
+set used [dict create]
+set used_list ""
+if {[info exists ::env(SPARE_USED_LIST)]} {
+  set used_list [string trim $::env(SPARE_USED_LIST)]
+}
+if {$used_list ne ""} {
+  if {![file isfile $used_list] || ![file readable $used_list]} {
+    verdict 0 inputs "can't read the list of spares in use $used_list"
+    finish
+  }
+  set handle [open $used_list]
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name ne ""} {
+      dict set used $name 1
+    }
+  }
+  close $handle
+}
+
 read_db $::env(CHECK_DB)
 
 # planned places, as the spare stage wrote them
@@ -160,8 +182,10 @@ foreach island $islands {
 }
 
 # ties and open outputs
-# a spare input must hang on its own island's tie cell, logic on the high one and flip-flops
-# on the low one, and a tie cell may feed only its own island
+# an unused spare input must hang on its own island's tie cell, logic on the high one and
+# flip-flops on the low one, and a tie cell may feed only its own island. A spare on the list
+# is exempt, but must be in use: a logic spare or flip-flop drives a load, and a tie cell a
+# pin outside its island.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -175,16 +199,55 @@ set untied {}
 set connected {}
 set clocked {}
 set foreign {}
+set idle {}
+set floating {}
 dict for {name inst} $found {
   lassign [dict get $expected $name] number kind master
-  if {$kind in {tiehi tielo}} {
+  set island_pattern [format "spare_%02d_*" $number]
+  set is_tie [expr {$kind in {tiehi tielo}}]
+  set listed [dict exists $used $name]
+
+  # spares in use
+  if {$listed} {
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal]} {
+        if {$net eq "NULL"} {
+          lappend floating "$name/[[$iterm getMTerm] getName]"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && !($is_tie && [string match $island_pattern [[$load getInst] getName]])} {
+          set loaded 1
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      lappend idle $name
+    }
+    continue
+  }
+
+  # tie cells
+  if {$is_tie} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
       foreach load [[$iterm getNet] getITerms] {
         set other [[$load getInst] getName]
-        if {$load ne $iterm && ![string match [format "spare_%02d_*" $number] $other]} {
+        if {$load ne $iterm && ![string match $island_pattern $other]} {
           lappend foreign "$name feeds $other"
         }
       }
@@ -194,6 +257,8 @@ dict for {name inst} $found {
     }
     continue
   }
+
+  # unused logic and flip-flops
   set tie [spare_name $number [expr {[spare_is_flop $kind] ? "tielo" : "tiehi"}] 0]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -221,14 +286,26 @@ dict for {name inst} $found {
     }
   }
 }
+set strangers {}
+foreach name [dict keys $used] {
+  if {![dict exists $expected $name]} {
+    lappend strangers $name
+  }
+}
+set list_name [expr {$used_list eq "" ? "no list" : $used_list}]
+verdict [expr {[llength $idle] == 0 && [llength $floating] == 0 && [llength $strangers] == 0}] used \
+  "[dict size $used] spares in use ($list_name), [llength $idle] of them driving nothing[some $idle],\
+ [llength $floating] of their inputs open[some $floating], [llength $strangers] names that are no spare[some $strangers]"
 verdict [expr {[llength $untied] == 0 && [llength $foreign] == 0}] ties \
-  "[llength $untied] spare inputs not on their island's tie cell[some $untied], [llength $foreign] tie loads\
- outside the island[some $foreign]"
-verdict [expr {[llength $connected] == 0}] outputs "[llength $connected] spare outputs connected[some $connected]"
-verdict [expr {[llength $clocked] == 0}] clocks "[llength $clocked] spare flip-flop clock pins off their tie[some $clocked]"
+  "[llength $untied] unused spare inputs not on their island's tie cell[some $untied], [llength $foreign]\
+ tie loads outside the island[some $foreign]"
+verdict [expr {[llength $connected] == 0}] outputs "[llength $connected] unused spare outputs connected[some $connected]"
+verdict [expr {[llength $clocked] == 0}] clocks \
+  "[llength $clocked] unused spare flip-flop clock pins off their tie[some $clocked]"
 
 # scan chains
 set chained {}
+set chained_used 0
 if {![info exists ::env(SCAN_LISTING)] || ![file readable $::env(SCAN_LISTING)]} {
   verdict 0 scan "can't read the scan chain listing"
 } else {
@@ -236,24 +313,72 @@ if {![info exists ::env(SCAN_LISTING)] || ![file readable $::env(SCAN_LISTING)]}
   gets $listing
   while {[gets $listing line] >= 0} {
     foreach name [lindex [split $line ,] end] {
-      if {[string match $::env(SPARE_PATTERN) $name]} {
+      if {[dict exists $used $name]} {
+        incr chained_used
+      } elseif {[string match $::env(SPARE_PATTERN) $name]} {
         lappend chained $name
       }
     }
   }
   close $listing
-  verdict [expr {[llength $chained] == 0}] scan "[llength $chained] spares on a scan chain[some $chained]"
+  verdict [expr {[llength $chained] == 0}] scan \
+    "[llength $chained] unused spares on a scan chain[some $chained], $chained_used spares in use on one"
 }
 
 # reach
-# each logic cell's center is measured to the nearest island center, against the reach of
-# the zone that holds it
+# each logic cell's center is measured, kind by kind, to the nearest island that still has an
+# unused spare of that kind, against the reach of the zone that holds it. Tie cells are left
+# out, since a tie net can take more loads.
 set zones [spare_zones]
 set reach_of [dict create]
 foreach entry [env_list SPARE_ISLANDS] {
   lassign [split $entry :] zone columns rows reach
   dict set reach_of $zone $reach
 }
+
+# kinds with unused spares on the same islands are measured together
+set unused_at [dict create]
+dict for {name inst} $found {
+  lassign [dict get $expected $name] number kind master
+  if {$kind in $kind_names && ![dict exists $used $name]} {
+    dict set unused_at $kind $number 1
+  }
+}
+set groups [dict create]
+foreach kind $kind_names {
+  set numbers {}
+  if {[dict exists $unused_at $kind]} {
+    set numbers [lsort -integer [dict keys [dict get $unused_at $kind]]]
+  }
+  dict lappend groups $numbers $kind
+}
+set group_kinds {}
+set group_centers {}
+dict for {numbers kinds} $groups {
+  set centers {}
+  foreach center $island_centers {
+    if {[lindex $center 0] in $numbers} {
+      lappend centers $center
+    }
+  }
+  lappend group_kinds $kinds
+  lappend group_centers $centers
+}
+
+proc nearest_island {x y centers} {
+  set best 1e9
+  set island -1
+  foreach center $centers {
+    lassign $center number center_x center_y
+    set distance [expr {hypot($x - $center_x, $y - $center_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set island $number
+    }
+  }
+  return [list $best $island]
+}
+
 set worst [dict create]
 set far {}
 set measured 0
@@ -266,15 +391,6 @@ foreach inst [[block] getInsts] {
   lassign [inst_box $inst] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
-  set nearest 1e9
-  set nearest_island ""
-  foreach center $island_centers {
-    set distance [expr {hypot($x - [lindex $center 1], $y - [lindex $center 2])}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set nearest_island [lindex $center 0]
-    }
-  }
   set zone other
   dict for {name box} $zones {
     lassign $box zx0 zy0 zx1 zy1
@@ -284,24 +400,49 @@ foreach inst [[block] getInsts] {
     }
   }
   set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
-  if {![dict exists $worst $zone] || $nearest > [lindex [dict get $worst $zone] 0]} {
-    dict set worst $zone [list $nearest [$inst getName] $x $y $nearest_island $limit]
+  set beyond ""
+  foreach kinds $group_kinds centers $group_centers {
+    lassign [nearest_island $x $y $centers] distance island
+    foreach kind $kinds {
+      if {![dict exists $worst $zone $kind] || $distance > [lindex [dict get $worst $zone $kind] 0]} {
+        dict set worst $zone $kind [list $distance [$inst getName] $x $y $island]
+      }
+    }
+    if {$distance > $limit && ($beyond eq "" || $distance > [lindex $beyond 1])} {
+      set beyond [list [lindex $kinds 0] $distance]
+    }
   }
-  if {$nearest > $limit} {
-    lappend far [format "%s at %.1f %.1f, %.1f um" [$inst getName] $x $y $nearest]
+  if {$beyond ne ""} {
+    lassign $beyond kind distance
+    lappend far [format "%s at %.1f %.1f is %.1f um from the nearest %s" [$inst getName] $x $y $distance $kind]
   }
   incr measured
 }
+
+# largest distance per zone and kind
 set largest 0.0
-dict for {zone entry} $worst {
-  lassign $entry distance name x y island limit
-  puts [format "INFO reach %s: largest %.2f um (limit %s um), %s at %.2f %.2f to island %02d" \
-    $zone $distance $limit $name $x $y $island]
-  set largest [expr {max($largest, $distance)}]
+set largest_at ""
+foreach zone [lsort [dict keys $worst]] {
+  set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
+  set figures {}
+  set zone_largest -1
+  foreach kind $kind_names {
+    lassign [dict get $worst $zone $kind] distance name x y island
+    lappend figures [format "%s %.2f" $kind $distance]
+    if {$distance > $zone_largest} {
+      set zone_largest $distance
+      set farthest [format "%s %.2f um, %s at %.2f %.2f to island %02d" $kind $distance $name $x $y $island]
+    }
+  }
+  puts "INFO reach $zone (limit $limit um): [join $figures ", "]; farthest $farthest"
+  if {$zone_largest > $largest} {
+    set largest $zone_largest
+    set largest_at "[lindex $farthest 0] in $zone"
+  }
 }
 verdict [expr {$measured > 0 && [llength $island_centers] > 0 && [llength $far] == 0}] reach \
-  [format "%d logic cells, largest distance to an island %.2f um, %d beyond their zone's reach%s" \
-    $measured $largest [llength $far] [some $far]]
+  [format "%d logic cells, measured per kind to the nearest unused spare, largest %.2f um (%s),\
+ %d beyond their zone's reach%s" $measured $largest $largest_at [llength $far] [some $far]]
 
 # spare area by kind
 set total 0.0

@@ -75,6 +75,12 @@ check-layout-cases: $(ROUTED_DB) $(SCAN_LISTING)
 SPARE_LISTING := $(PLACE_DIR)/spares.csv
 PLACED_DB := $(PLACE_DIR)/9_scan_stitch.odb
 
+# spares that a metal-only change took into use, as the change lists them beside its
+# database; the layout check reads the list too, for the chains. A release without the file
+# has none in use.
+SPARE_USED_LIST ?= $(wildcard $(PLACE_DIR)/spares_used.txt)
+export SPARE_USED_LIST
+
 .PHONY: check-spares-placed check-spares-placed-cases
 
 define check_spares
@@ -96,7 +102,8 @@ check-spares: $(ROUTED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
 check-spares-placed: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
 	$(call spare_verdict,spares_placed)
 
-# each case damages a copy of the design, and the item named (a dot for a space) must fail
+# each case damages a copy of the design or of the list of spares in use (an empty list where
+# none is given), and the item named (a dot for a space) must fail
 SPARE_CASES = \
     spares_island_emptied:island.24.contents \
     spares_island_removed:reach \
@@ -106,7 +113,11 @@ SPARE_CASES = \
     spares_input_retied:ties \
     spares_output_connected:outputs \
     spares_flop_clocked:clocks \
-    spares_flop_chained:outputs
+    spares_flop_chained:outputs \
+    spares_used_unlisted:outputs \
+    spares_used_idle:used \
+    spares_used_moved:island.1.place \
+    spares_used_list_missing:inputs
 
 define spare_cases
 @unlisted="$(filter-out $(foreach entry,$(SPARE_CASES),$(firstword $(subst :, ,$(entry)))),\
@@ -115,10 +126,12 @@ define spare_cases
 @mkdir -p $(1)
 @for entry in $(SPARE_CASES); do \
     IFS=: read -r name item <<< "$$entry"; \
-    CASE_IN=$< CASE_OUT=$(1)/$$name.odb \
+    list=$(1)/$$name.used; \
+    if [ -n "$(SPARE_USED_LIST)" ]; then cp $(SPARE_USED_LIST) $$list; else : > $$list; fi; \
+    CASE_IN=$< CASE_OUT=$(1)/$$name.odb CASE_USED_LIST=$$list \
         $(PNR) tests/cases/$$name.tcl > $(1)/$$name.make.log 2>&1 || \
         { echo "$$name: the damaged design was not written"; tail -n 5 $(1)/$$name.make.log; exit 1; }; \
-    status=0; $(call check_spares,$(1)/$$name.odb) > $(1)/$$name.log 2>&1 || status=$$?; \
+    status=0; SPARE_USED_LIST=$$list $(call check_spares,$(1)/$$name.odb) > $(1)/$$name.log 2>&1 || status=$$?; \
     rm -f $(1)/$$name.odb; \
     grep -q '^spare check' $(1)/$$name.log || \
         { echo "$$name: the check stopped without a verdict"; tail -n 5 $(1)/$$name.log; exit 1; }; \
