@@ -714,11 +714,30 @@ proc trace_back {net gate_allowed} {
   return [list none "a loop" $cells]
 }
 
-# spare flip-flops stay off the chains, and their own check holds them there
+# spare flip-flops stay off the chains, and their own check holds them there, until a
+# metal-only change takes them into use and lists them (SPARE_USED_LIST); no list means none
+set used_spares [dict create]
+if {[info exists ::env(SPARE_USED_LIST)] && [string trim $::env(SPARE_USED_LIST)] ne ""} {
+  set used_list [string trim $::env(SPARE_USED_LIST)]
+  if {![file isfile $used_list] || ![file readable $used_list]} {
+    verdict 0 scan_chains "can't read the list of spares in use $used_list"
+  } else {
+    set handle [open $used_list]
+    foreach name [split [read $handle] \n] {
+      if {[string trim $name] ne ""} {
+        dict set used_spares [string trim $name] 1
+      }
+    }
+    close $handle
+  }
+}
 set scan_flops {}
 set stitched 0
+set chained_spares 0
 foreach inst $cells {
-  if {[is_scan_flop $inst] && ![string match $::env(SPARE_PATTERN) [$inst getName]]} {
+  set spare [string match $::env(SPARE_PATTERN) [$inst getName]]
+  if {[is_scan_flop $inst] && (!$spare || [dict exists $used_spares [$inst getName]])} {
+    incr chained_spares $spare
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       incr stitched
@@ -804,10 +823,10 @@ if {$stitched == 0 && $stage eq "placed"} {
   }
   verdict [expr {$chains == $::env(SCAN_CHAINS) && $on_chain == [llength $scan_flops] &&
     [llength $faults] == 0 && [llength $broken] == 0 && $spread <= $::env(SCAN_BALANCE_PCT)}] scan_chains \
-    [format "%d chains of %s flip-flops, spread %.2f%% (limit %s%%), %d of %d flip-flops on a chain,\
- %d cells between them and up to %d in one link, %d faults%s, %d untraced%s" \
+    [format "%d chains of %s flip-flops, spread %.2f%% (limit %s%%), %d of %d flip-flops on a chain\
+ with %d spares in use counted, %d cells between them and up to %d in one link, %d faults%s, %d untraced%s" \
       $chains [join $lengths /] $spread $::env(SCAN_BALANCE_PCT) $on_chain [llength $scan_flops] \
-      $inserted $deepest [llength $faults] [some $faults] [llength $broken] [some $broken]]
+      $chained_spares $inserted $deepest [llength $faults] [some $faults] [llength $broken] [some $broken]]
 }
 
 if {$failures > 0} {
