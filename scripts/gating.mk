@@ -1,8 +1,10 @@
 GATING_DIR := $(BUILD)/gating
 GATING_GATES := 11
 
-# the last release before the new gates, whose outputs the current sources must match in every cycle
+# the reference whose outputs the current sources must match in every cycle: the last release
+# before the new gates, with the function changes made since then
 GATING_RELEASE := 334ec97
+GATING_FUNCTION_CHANGES := 00a91bc
 
 GATING_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_2048x39.v
 GATING_MONITORS := tests/gating/release_lockstep.sv tests/gating/bank_monitor.sv tests/gating/gate_duty.sv
@@ -41,9 +43,9 @@ $(GATING_DIR)/broken/%/rtl.f: tests/gating/broken/%.patch $(RTL)
 	patch --silent --forward -p1 -d $(@D) < $<
 	printf '%s\n' $(addprefix $(@D)/rtl/,$(notdir $(RTL))) > $@
 
-# the release's sources are the current ones taken back by a committed patch, so that a
+# the reference's sources are the current ones taken back by a committed patch, so that a
 # checkout without history can build them; make gating-release-patch writes the patch again
-GATING_RELEASE_PATCH := tests/gating/release-1.0.1.patch
+GATING_RELEASE_PATCH := tests/gating/release-1.0.1-function-1.3.patch
 
 $(GATING_DIR)/release/quemado_ce.sv: $(GATING_RELEASE_PATCH) $(RTL) scripts/mutant_copy.py
 	rm -rf $(@D)
@@ -53,8 +55,16 @@ $(GATING_DIR)/release/quemado_ce.sv: $(GATING_RELEASE_PATCH) $(RTL) scripts/muta
 	python3 scripts/mutant_copy.py --suffix _release --output $(@D) $(@D)/source/rtl/*.sv
 	test -s $@
 
+# the function changes are merged onto the release's rtl in a scratch index, three-way because
+# their context lines hold gated clocks that the release does not have
 gating-release-patch:
-	git diff -R $(GATING_RELEASE) -- rtl > $(GATING_RELEASE_PATCH)
+	mkdir -p $(GATING_DIR)
+	rm -f $(GATING_DIR)/release.index
+	export GIT_INDEX_FILE=$(abspath $(GATING_DIR)/release.index); \
+	    git read-tree $(GATING_RELEASE); \
+	    for commit in $(GATING_FUNCTION_CHANGES); do git diff $$commit^ $$commit -- rtl | git apply --cached --3way; done; \
+	    git write-tree > $(GATING_DIR)/release.tree
+	git diff -R $$(cat $(GATING_DIR)/release.tree) -- rtl > $(GATING_RELEASE_PATCH)
 	test -s $(GATING_RELEASE_PATCH)
 
 .PRECIOUS: $(GATING_DIR)/broken/%/rtl.f
