@@ -326,43 +326,14 @@ if {![info exists ::env(SCAN_LISTING)] || ![file readable $::env(SCAN_LISTING)]}
 }
 
 # reach
-# each logic cell's center is measured, kind by kind, to the nearest island that still has an
-# unused spare of that kind, against the reach of the zone that holds it. Tie cells are left
-# out, since a tie net can take more loads.
+# each logic cell's center is measured, kind by kind, to the nearest island that has a spare of
+# that kind, against the reach of the zone that holds it. Tie cells are left out, since a tie net
+# can take more loads.
 set zones [spare_zones]
 set reach_of [dict create]
 foreach entry [env_list SPARE_ISLANDS] {
   lassign [split $entry :] zone columns rows reach
   dict set reach_of $zone $reach
-}
-
-# kinds with unused spares on the same islands are measured together
-set unused_at [dict create]
-dict for {name inst} $found {
-  lassign [dict get $expected $name] number kind master
-  if {$kind in $kind_names && ![dict exists $used $name]} {
-    dict set unused_at $kind $number 1
-  }
-}
-set groups [dict create]
-foreach kind $kind_names {
-  set numbers {}
-  if {[dict exists $unused_at $kind]} {
-    set numbers [lsort -integer [dict keys [dict get $unused_at $kind]]]
-  }
-  dict lappend groups $numbers $kind
-}
-set group_kinds {}
-set group_centers {}
-dict for {numbers kinds} $groups {
-  set centers {}
-  foreach center $island_centers {
-    if {[lindex $center 0] in $numbers} {
-      lappend centers $center
-    }
-  }
-  lappend group_kinds $kinds
-  lappend group_centers $centers
 }
 
 proc nearest_island {x y centers} {
@@ -379,70 +350,110 @@ proc nearest_island {x y centers} {
   return [list $best $island]
 }
 
-set worst [dict create]
-set far {}
-set measured 0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {![$inst isPlaced] || [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
-      || [string match $::env(SPARE_PATTERN) [$inst getName]]} {
-    continue
-  }
-  lassign [inst_box $inst] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  set y [expr {($y0 + $y1) / 2}]
-  set zone other
-  dict for {name box} $zones {
-    lassign $box zx0 zy0 zx1 zy1
-    if {$x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1} {
-      set zone $name
-      break
+# the islands as placed, every spare counted, are held to the zones' reach as in the base; with
+# spares in use, the reach over the spares still unused is given beside it
+set passes [expr {[dict size $used] > 0 ? {islands unused} : {islands}}]
+foreach pass $passes {
+  set skip [expr {$pass eq "unused" ? $used : [dict create]}]
+  # kinds with unused spares on the same islands are measured together
+  set unused_at [dict create]
+  dict for {name inst} $found {
+    lassign [dict get $expected $name] number kind master
+    if {$kind in $kind_names && ![dict exists $skip $name]} {
+      dict set unused_at $kind $number 1
     }
   }
-  set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
-  set beyond ""
-  foreach kinds $group_kinds centers $group_centers {
-    lassign [nearest_island $x $y $centers] distance island
-    foreach kind $kinds {
-      if {![dict exists $worst $zone $kind] || $distance > [lindex [dict get $worst $zone $kind] 0]} {
-        dict set worst $zone $kind [list $distance [$inst getName] $x $y $island]
+  set groups [dict create]
+  foreach kind $kind_names {
+    set numbers {}
+    if {[dict exists $unused_at $kind]} {
+      set numbers [lsort -integer [dict keys [dict get $unused_at $kind]]]
+    }
+    dict lappend groups $numbers $kind
+  }
+  set group_kinds {}
+  set group_centers {}
+  dict for {numbers kinds} $groups {
+    set centers {}
+    foreach center $island_centers {
+      if {[lindex $center 0] in $numbers} {
+        lappend centers $center
       }
     }
-    if {$distance > $limit && ($beyond eq "" || $distance > [lindex $beyond 1])} {
-      set beyond [list [lindex $kinds 0] $distance]
-    }
+    lappend group_kinds $kinds
+    lappend group_centers $centers
   }
-  if {$beyond ne ""} {
-    lassign $beyond kind distance
-    lappend far [format "%s at %.1f %.1f is %.1f um from the nearest %s" [$inst getName] $x $y $distance $kind]
-  }
-  incr measured
-}
 
-# largest distance per zone and kind
-set largest 0.0
-set largest_at ""
-foreach zone [lsort [dict keys $worst]] {
-  set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
-  set figures {}
-  set zone_largest -1
-  foreach kind $kind_names {
-    lassign [dict get $worst $zone $kind] distance name x y island
-    lappend figures [format "%s %.2f" $kind $distance]
-    if {$distance > $zone_largest} {
-      set zone_largest $distance
-      set farthest [format "%s %.2f um, %s at %.2f %.2f to island %02d" $kind $distance $name $x $y $island]
+  set worst [dict create]
+  set far {}
+  set measured 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced] || [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+        || [string match $::env(SPARE_PATTERN) [$inst getName]]} {
+      continue
+    }
+    lassign [inst_box $inst] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set zone other
+    dict for {name box} $zones {
+      lassign $box zx0 zy0 zx1 zy1
+      if {$x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1} {
+        set zone $name
+        break
+      }
+    }
+    set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
+    set beyond ""
+    foreach kinds $group_kinds centers $group_centers {
+      lassign [nearest_island $x $y $centers] distance island
+      foreach kind $kinds {
+        if {![dict exists $worst $zone $kind] || $distance > [lindex [dict get $worst $zone $kind] 0]} {
+          dict set worst $zone $kind [list $distance [$inst getName] $x $y $island]
+        }
+      }
+      if {$distance > $limit && ($beyond eq "" || $distance > [lindex $beyond 1])} {
+        set beyond [list [lindex $kinds 0] $distance]
+      }
+    }
+    if {$beyond ne ""} {
+      lassign $beyond kind distance
+      lappend far [format "%s at %.1f %.1f is %.1f um from the nearest %s" [$inst getName] $x $y $distance $kind]
+    }
+    incr measured
+  }
+
+  # largest distance per zone and kind
+  set largest 0.0
+  set largest_at ""
+  foreach zone [lsort [dict keys $worst]] {
+    set limit [expr {[dict exists $reach_of $zone] ? [dict get $reach_of $zone] : $::env(SPARE_REACH)}]
+    set figures {}
+    set zone_largest -1
+    foreach kind $kind_names {
+      lassign [dict get $worst $zone $kind] distance name x y island
+      lappend figures [format "%s %.2f" $kind $distance]
+      if {$distance > $zone_largest} {
+        set zone_largest $distance
+        set farthest [format "%s %.2f um, %s at %.2f %.2f to island %02d" $kind $distance $name $x $y $island]
+      }
+    }
+    puts "INFO reach $pass $zone (limit $limit um): [join $figures ", "]; farthest $farthest"
+    if {$zone_largest > $largest} {
+      set largest $zone_largest
+      set largest_at "[lindex $farthest 0] in $zone"
     }
   }
-  puts "INFO reach $zone (limit $limit um): [join $figures ", "]; farthest $farthest"
-  if {$zone_largest > $largest} {
-    set largest $zone_largest
-    set largest_at "[lindex $farthest 0] in $zone"
+  if {$pass eq "islands"} {
+    verdict [expr {$measured > 0 && [llength $island_centers] > 0 && [llength $far] == 0}] reach \
+      [format "%d logic cells, measured per kind to the nearest island, largest %.2f um (%s),\
+   %d beyond their zone's reach%s" $measured $largest $largest_at [llength $far] [some $far]]
+  } else {
+    puts [format "INFO reach over the unused spares: largest %.2f um (%s), %d logic cells beyond the\
+   base's reach of their zone, which binds the base alone" $largest $largest_at [llength $far]]
   }
 }
-verdict [expr {$measured > 0 && [llength $island_centers] > 0 && [llength $far] == 0}] reach \
-  [format "%d logic cells, measured per kind to the nearest unused spare, largest %.2f um (%s),\
- %d beyond their zone's reach%s" $measured $largest $largest_at [llength $far] [some $far]]
 
 # spare area by kind
 set total 0.0
