@@ -379,7 +379,7 @@ gate                   registers  enable                                duty
 ``u_interp``           2,928      a request is in the port register or  98.8%
 ``u_pipeline_gate``               in a pipeline stage, or an estimate
                                   is valid
-``u_registers``        319        a write is pending, or                0.0%
+``u_registers``        320        a write is pending, or                0.0%
 ``u_register_gate``               ``ahb_hresetn`` is low
 ``u_bank0`` to         the SRAM   ``enable_q``, the SRAM's ``ce_in``    33.2 to
 ``u_bank3``                       before test mode, so that the SRAM    33.9%
@@ -395,7 +395,7 @@ gate                   registers  enable                                duty
 ``u_state_gate``                  registers, a pass start, end or bin
                                   group, the threshold multiply, or
                                   the offset divide
-``u_config_sync``      319        a new copy is seen (``req_sync``      12.4%
+``u_config_sync``      320        a new copy is seen (``req_sync``      12.4%
 ``u_copy_gate``                   differs from ``req_seen``)
 ``u_status_sync``      102        ``req`` equals ``ack_sync``           12.4%
 ``u_hold_gate``
@@ -403,9 +403,12 @@ gate                   registers  enable                                duty
 
 The registers are counted behind each gate in the synthesized netlist, and
 the duty is the share of cycles with the enable high in ``test=workload``
-(``make gating-lockstep``). Of the 7,720 registers, 6,057 (78.5%) are behind a
-gate, 1,757 of them behind the four gates of release 1.1. All but
-``u_registers`` are in the core_clk domain.
+(``make gating-lockstep``). Of the 7,723 registers of release 1.3, 6,059
+(78.5%) are behind a gate, 1,758 of them behind the four gates of release 1.1
+(7,720, 6,057 and 1,757 up to release 1.2). All but ``u_registers`` are in the
+core_clk domain. In the layout of release 1.3 the three new registers are spare
+flip-flops: the register bit on a leaf of ``u_register_gate``, the holding bit
+on the free fabric clock, and the core copy on a leaf of ``u_copy_gate``.
 
 These stay on the free clock: the two stages of ``reset_sync``, the
 synchronizers and ``req``, ``req_seen`` and ``settle_count`` of the two copies,

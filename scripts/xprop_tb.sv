@@ -132,6 +132,9 @@ module xprop_tb;
   int data_unknown = 0;
   bit checking = 1'b1;
 
+  // flip-flops that a metal-only change put into use, listed by the build
+  xprop_watch watch ();
+
   task automatic check_controls();
     for (int index = 0; index < CONTROLS; index++) begin
       if (!armed[index])
@@ -175,7 +178,7 @@ module xprop_tb;
   end
 
   // the lane count in the identity register is a parameter of the build
-  localparam logic [31:0] IDENTITY = 32'h5143_0100;
+  localparam logic [31:0] IDENTITY = 32'h5143_0200;
   localparam logic [31:0] IDENTITY_MASK = 32'hFFFF_FF00;
 
   // bus reads, each started at a falling fabric edge and ended at the next
@@ -279,11 +282,13 @@ module xprop_tb;
     $display("%t: power-up: ready %0d core cycles after the release of core_rst_n", $realtime, sweep_cycles);
     repeat (COPY_FABRIC_CYCLES) @(posedge fabric_clk);
     read_all();
+    watch.check("power-up");
     repeat (window) @(posedge core_clk);
 
     fabric_reset(8);
     repeat (COPY_FABRIC_CYCLES) @(posedge fabric_clk);
     read_all();
+    watch.check("fabric reset");
     $display("%t: fabric reset alone: registers read back", $realtime);
     repeat (window / 4) @(posedge core_clk);
 
@@ -292,11 +297,12 @@ module xprop_tb;
     $display("%t: core reset alone: ready %0d core cycles after the release of core_rst_n", $realtime, sweep_cycles);
     repeat (COPY_FABRIC_CYCLES) @(posedge fabric_clk);
     read_all();
+    watch.check("core reset");
     repeat (window) @(posedge core_clk);
 
     // verdict
     checking = 1'b0;
-    failures = read_faults + data_unknown + ready_faults;
+    failures = read_faults + data_unknown + ready_faults + watch.unknown;
     for (int index = 0; index < CONTROLS; index++) begin
       if (!armed[index]) begin
         failures++;
@@ -307,8 +313,8 @@ module xprop_tb;
                  first_unknown[index]);
       end
     end
-    $display("xprop: %0d core cycles, %0d fabric cycles, %0d control outputs, %0d samples, %0d register reads, %0d faults, %s",
-             core_cycles, fabric_cycles, CONTROLS, samples, reads, failures, failures == 0 ? "PASS" : "FAIL");
+    $display("xprop: %0d core cycles, %0d fabric cycles, %0d control outputs, %0d samples, %0d register reads, %0d added flip-flops, %0d faults, %s",
+             core_cycles, fabric_cycles, CONTROLS, samples, reads, watch.FLOPS, failures, failures == 0 ? "PASS" : "FAIL");
     if (failures != 0)
       $fatal(1, "%0d faults", failures);
     $finish;
