@@ -71,7 +71,7 @@ def window_square(path, grid):
     return square
 
 
-def signal_wires(def_file, grid):
+def signal_wires(def_file, grid, listed=()):
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.lef_files = [os.path.abspath(path) for path in (os.environ["TECH_LEF"] + " " + os.environ["SC_LEF"] + " " + os.environ["ADDITIONAL_LEFS"]).split()]
@@ -83,19 +83,25 @@ def signal_wires(def_file, grid):
     layout = db.Layout()
     layout.read(def_file, options)
     top = layout.top_cell()
-    counts, banks = Counter(), {}
+    counts, banks, crossed = Counter(), {}, {}
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             if shape.is_path() and shape.property(1) not in SUPPLIES:
-                centre = shape.dbbox().center()
+                box = shape.dbbox()
+                centre = box.center()
                 counts[grid.square(centre.x, centre.y)] += 1
+                if shape.property(1) in listed:
+                    first, last = grid.square(box.left, box.bottom), grid.square(box.right, box.top)
+                    for column in range(first[0], last[0] + 1):
+                        for row in range(first[1], last[1] + 1):
+                            crossed.setdefault((column, row), set()).add(shape.property(1))
     master = os.environ["MACRO_MASTER"]
     lef = next(path for path in os.environ["ADDITIONAL_LEFS"].split() if master in os.path.basename(path))
     width, height = map(float, re.search(rf"MACRO {master}\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S).groups())
     for instance in top.each_inst():
         if instance.cell.name == master:
             banks[instance.property(1)] = instance.dcplx_trans * db.DBox(0, 0, width, height)
-    return counts, banks
+    return counts, banks, crossed
 
 
 def verdict(folder):
@@ -116,10 +122,17 @@ def markers(folder):
     return found
 
 
-def main(def_file, folders):
+def main(def_file, folders, nets_file=None):
     grid = Grid(die_outline(def_file))
     total = grid.columns * grid.rows
-    wires, banks = signal_wires(def_file, grid)
+    listed = set()
+    if nets_file:
+        with open(nets_file) as text:
+            listed = {line.strip() for line in text if line.strip()}
+    wires, banks, crossed = signal_wires(def_file, grid, listed)
+    routed = set().union(*crossed.values()) if crossed else set()
+    if listed - routed:
+        print(f"no routed wire, as on nets left without loads: {' '.join(sorted(listed - routed))}")
     print(f"die {grid.outline.width():.3f} x {grid.outline.height():.3f} um: {grid.columns} x {grid.rows} = {total} windows "
           f"of {grid.width:.3f} x {grid.height:.3f} um")
 
@@ -151,6 +164,14 @@ def main(def_file, folders):
         print(f"median signal wire shapes per window: {statistics.median(wires[square] for square in checked):.0f} checked, "
               f"{statistics.median(wires[square] for square in missing) if missing else 0:.0f} never checked")
     print(f"covered {len(checked)} of {total} windows, {len(missing)} never checked")
+    if listed:
+        drawn = sorted(square for square in crossed if square in checked)
+        print(f"the {len(listed)} nets of {nets_file} cross {len(crossed)} windows, {len(drawn)} of them drawn")
+        for square in sorted(crossed):
+            box = grid.box(square)
+            print(f"{'drawn' if square in checked else 'not drawn'}: column {square[0]} row {square[1]}, "
+                  f"x {box.left:.1f} to {box.right:.1f}, y {box.bottom:.1f} to {box.top:.1f} um, "
+                  f"{len(crossed[square])} of the nets")
     for square in missing:
         box = grid.box(square)
         over = [name for name, outline in sorted(banks.items()) if (outline & box).area() > box.area() / 2]
@@ -160,6 +181,11 @@ def main(def_file, folders):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 3:
-        sys.exit("usage: drc_coverage.py ROUTED.def OUT_FOLDER...")
-    sys.exit(main(sys.argv[1], sys.argv[2:]))
+    arguments = sys.argv[1:]
+    nets = None
+    if len(arguments) > 2 and arguments[1] == "--nets":
+        nets = arguments[2]
+        del arguments[1:3]
+    if len(arguments) < 2:
+        sys.exit("usage: drc_coverage.py ROUTED.def [--nets FILE] OUT_FOLDER...")
+    sys.exit(main(arguments[0], arguments[1:], nets))

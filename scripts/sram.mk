@@ -45,6 +45,8 @@ own-check-cases: check-sram-spacing-cases
 # windows of the routed layout that the deck has checked in the sign-off runs named in DRC_RUNS
 .PHONY: drc-coverage
 
+# and whether the windows crossed by the nets of a metal-only change were among them
 drc-coverage:
 	@test -n "$(DRC_RUNS)" || { echo "DRC_RUNS names no sign-off run folder"; exit 1; }
-	$(PYTHON_EXE) scripts/drc_coverage.py $(FINAL_DIR)/$(DESIGN_NAME).def $(DRC_RUNS)
+	$(PYTHON_EXE) scripts/drc_coverage.py $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    $(if $(wildcard $(PLACE_DIR)/eco_nets.txt),--nets $(PLACE_DIR)/eco_nets.txt) $(DRC_RUNS)
