@@ -4,6 +4,7 @@ module quemado_ce_tb;
   import ce_model_pkg::*;
 
   localparam int LATENCY = 16;
+  localparam bit [23:0] IDENTITY = 24'h514302;
   localparam int PILOT_HIDDEN = 5;
   localparam int PILOT_SEEN = 32;
   localparam int CENTER_SEEN = 8;
@@ -1581,7 +1582,7 @@ module quemado_ce_tb;
     while (!core_running)
       wait_cycles(8);
     reg_read(ADDR_ID, id);
-    if (id[31:8] !== 24'h514301 || id[7:0] < 2 || id[7:0] > 4) begin
+    if (id[31:8] !== IDENTITY || id[7:0] < 2 || id[7:0] > 4) begin
       fail($sformatf("ID is 0x%08h", id));
       lanes = 2;
     end else begin
@@ -2428,8 +2429,8 @@ module quemado_ce_tb;
   endtask
 
   task automatic check_all_registers();
-    check_register(ADDR_ID, {24'h514301, 8'(lanes)}, 32'hFFFF_FFFF);
-    check_register(ADDR_CTRL, shadow_ctrl, 32'h0000_0007);
+    check_register(ADDR_ID, {IDENTITY, 8'(lanes)}, 32'hFFFF_FFFF);
+    check_register(ADDR_CTRL, shadow_ctrl & 32'h0000_000F, 32'hFFFF_FFFF);
     check_register(ADDR_DETECT, shadow_detect, 32'h0FFF_FFFF);
     for (int n = 0; n < 9; n++)
       check_register(ADDR_COEF0 + 8'(4 * n), shadow_coef[n], 32'hFFFF_FFFF);
@@ -2482,7 +2483,7 @@ module quemado_ce_tb;
       address = (i == 0) ? ADDR_ID : ((i == 5) ? ADDR_CORE_STATUS : ADDR_STATUS0 + 8'(4 * (i - 1)));
       reg_write(address, 32'hFFFF_FFFF);
     end
-    check_register(ADDR_ID, {24'h514301, 8'(lanes)}, 32'hFFFF_FFFF);
+    check_register(ADDR_ID, {IDENTITY, 8'(lanes)}, 32'hFFFF_FFFF);
     for (int ch = 0; ch < 4; ch++)
       check_register(ADDR_STATUS0 + 8'(4 * ch), 32'h0, 32'hFFFF_FFFF);
     check_register(ADDR_CORE_STATUS, 32'h2, 32'hFFFF_FFFF);
