@@ -2418,6 +2418,23 @@ module quemado_ce_tb;
     reg_read(ADDR_CORE_STATUS, value);
     if (value[1] !== 1'b1)
       fail($sformatf("CORE_STATUS is 0x%08h after the fabric reset", value));
+
+    // a second fabric reset clears OFFSET_HOLD
+    set_register(ADDR_CTRL, 32'h0000_000D);
+    wait_cycles(crossing_cycles);
+    reg_read(ADDR_CTRL, value);
+    if (value !== 32'h0000_000D)
+      fail($sformatf("CTRL reads 0x%08h before the second fabric reset", value));
+    @(negedge fabric_clk);
+    ahb_hresetn = 1'b0;
+    repeat (3) @(negedge fabric_clk);
+    ahb_hresetn = 1'b1;
+    shadow_reset();
+    push_config(cycle - LATENCY - 4, cycle + crossing_cycles + 4);
+    reg_read(ADDR_CTRL, value);
+    if (value !== CTRL_RESET)
+      fail($sformatf("CTRL reads 0x%08h after the second fabric reset", value));
+    wait_cycles(crossing_cycles);
   endtask
 
   task automatic check_register(bit [7:0] address, bit [31:0] expected, bit [31:0] fields);
@@ -2437,6 +2454,7 @@ module quemado_ce_tb;
   endtask
 
   task automatic test_registers();
+    bit [31:0] hold_words[4] = '{32'h0000_0008, 32'hFFFF_FFF7, 32'h8000_000A, 32'h0000_0006};
     logic [31:0] value;
     int values[18];
     bit [7:0] unmapped[10];
@@ -2477,6 +2495,22 @@ module quemado_ce_tb;
       fail($sformatf("read behind an error gives 0x%08h", bus_list[5].rdata));
     shadow_write(ADDR_COEF0 + 8'd8, 32'h0BAD_F00D);
     shadow_write(ADDR_CTRL, 32'h0000_0006);
+
+    // OFFSET_HOLD reads back on its own and right behind its write, and the bits above it read 0
+    foreach (hold_words[i]) begin
+      reg_write(ADDR_CTRL, hold_words[i]);
+      check_register(ADDR_CTRL, hold_words[i] & 32'h0000_000F, 32'hFFFF_FFFF);
+    end
+    bus_list.delete();
+    bus_list.push_back(transfer(1, ADDR_CTRL, 3'd2, 32'hFFFF_FFFC));
+    bus_list.push_back(transfer(0, ADDR_CTRL, 3'd2, '0));
+    bus_list.push_back(transfer(1, ADDR_CTRL, 3'd2, 32'h0000_0006));
+    bus_list.push_back(transfer(0, ADDR_CTRL, 3'd2, '0));
+    bus_run();
+    if (!okay(bus_list[1]) || bus_list[1].rdata !== 32'h0000_000C)
+      fail($sformatf("read right behind a write of 0xFFFFFFFC to CTRL gives 0x%08h", bus_list[1].rdata));
+    if (!okay(bus_list[3]) || bus_list[3].rdata !== 32'h0000_0006)
+      fail($sformatf("read right behind a write of 0x00000006 to CTRL gives 0x%08h", bus_list[3].rdata));
 
     // read-only registers keep their values
     for (int i = 0; i < 6; i++) begin
@@ -2947,6 +2981,204 @@ module quemado_ce_tb;
       fail("bench: the last result of channel 2 sent no offset");
   endtask
 
+  // Timing hold on channels 3 and 2, which the startup run leaves with a full mask, a valid peak, no offset
+  // pending and no result waiting. The target is far from every earliest echo, so that every result is due
+  // an offset, and each pass takes the first detector setting that moves the center of its channel.
+  localparam int HOLD_TARGET = 100;
+  localparam int HOLD_TOLERANCE = 2;
+  localparam int HOLD_CHOICES = 4;
+  localparam int HOLD_THRESHOLDS[HOLD_CHOICES] = '{26, 26, 100, 26};
+  localparam int HOLD_SPANS[HOLD_CHOICES] = '{20, 40, 20, 100};
+  localparam int HOLD_WRITES = 26;
+  localparam int HOLD_LEAD = 64;
+
+  int hold_phase = 0;
+
+  function automatic bit [31:0] ctrl_with_hold(bit hold);
+    return {28'd0, hold, shadow_ctrl[2:0]};
+  endfunction
+
+  function automatic bit ready_for_hold(int ch);
+    return model.get_mask(ch) == 4'hF && model.get_peak_valid(ch) && !model.get_pending(ch) && !model.result_ready[ch];
+  endfunction
+
+  // detector setting whose result over the static words of channel ch moves its center
+  function automatic bit [31:0] hold_detect(int ch);
+    longint power;
+    longint limit;
+    bit [31:0] word;
+    probe_pass(ch, 0, power, limit);
+    probe.finish_pass(ch);
+    for (int i = 0; i < HOLD_CHOICES; i++) begin
+      word = detect_word(HOLD_THRESHOLDS[i], HOLD_SPANS[i], HOLD_TARGET, HOLD_TOLERANCE);
+      probe.write_register(ADDR_DETECT, word);
+      probe.run_pass(ch);
+      if (probe.pass_result && probe.pass_earliest[ch] + probe.pass_latest[ch] != model.get_center(ch))
+        return word;
+    end
+    fail($sformatf("bench: no detector setting moves the center %0d of channel %0d", model.get_center(ch), ch));
+    return shadow_detect;
+  endfunction
+
+  // one full symbol, whose pass stores a result that is due an offset
+  task automatic hold_result(int ch);
+    int passes;
+    set_register(ADDR_DETECT, hold_detect(ch));
+    wait_cycles(crossing_cycles);
+    passes = model.get_passes(ch);
+    stream(ch, hold_phase, KIND_STATIC);
+    hold_phase = (hold_phase + 1) % 4;
+    wait_stream_idle();
+    wait_passes(ch, (passes + 1) % 256);
+    if (!model.result_ready[ch] || model.result_center[ch] == model.get_center(ch))
+      fail($sformatf("bench: the pass of channel %0d left no result that moves its center", ch));
+    else
+      note($sformatf("channel %0d result: center %0d, earliest %0d, threshold %0d, pre-span %0d", ch,
+                     model.result_center[ch], model.result_earliest[ch], shadow_detect[7:0], shadow_detect[15:8]));
+  endtask
+
+  // a symbol cut after carrier 0, which applies the waiting result or counts towards a switch
+  task automatic carrier_zero(int ch);
+    stream(ch, hold_phase, KIND_STATIC, 0, 0, 0);
+    wait_stream_idle();
+    wait_cycles(PILOT_SEEN + STATUS_LAG);
+  endtask
+
+  task automatic hold_switch(int ch);
+    int epoch_before;
+    int applied_before;
+    epoch_before = model.get_epoch(ch);
+    applied_before = engine_applied;
+    for (int i = 0; i < 3; i++)
+      carrier_zero(ch);
+    check_status(ch);
+    if (model.get_pending(ch) || model.get_epoch(ch) != (epoch_before + 1) % 4 || engine_applied != applied_before + 1)
+      fail($sformatf("bench: channel %0d did not switch at the third carrier 0 (epoch %0d, pending %0d)",
+                     ch, model.get_epoch(ch), model.get_pending(ch)));
+  endtask
+
+  // A result applied while CTRL[3] is written at every fabric cycle with random values, from before the
+  // crossing time of its carrier 0 until after it, so that the core's copy changes at about every other copy.
+  // Either value may stand at the carrier 0, and the result must be applied whole under it. The model takes
+  // the carrier 0 once the outcome is known.
+  task automatic hold_race(int ch, bit last, output bit sent);
+    longint start;
+    bit [31:0] value;
+    logic [31:0] status;
+    int center_before;
+    int result_center;
+    int seen_center;
+    bit seen_pending;
+    bit saved_hold;
+    int changes;
+    event_t e;
+
+    center_before = model.get_center(ch);
+    result_center = model.result_center[ch];
+    start = cycle + HOLD_LEAD;
+    hold_from = start;
+    bus_list.delete();
+    changes = 0;
+    for (int i = 0; i < HOLD_WRITES; i++) begin
+      value = ctrl_with_hold((i == HOLD_WRITES - 1) ? last : 1'($urandom_range(1)));
+      if (i > 0 && value != bus_list[i - 1].wdata)
+        changes++;
+      bus_list.push_back(transfer(1, ADDR_CTRL, 3'd2, value));
+    end
+    fork
+      bus_run();
+      begin
+        wait_cycles(start - 1 - cycle);
+        stream(ch, hold_phase, KIND_STATIC, 0, 0, 0);
+      end
+    join
+    for (int i = 0; i < HOLD_WRITES; i++)
+      if (!okay(bus_list[i]))
+        fail($sformatf("write %0d of CTRL: response %b after %0d wait states", i, bus_list[i].resp, bus_list[i].waits));
+    shadow_ctrl = value;
+    push_config(cycle - LATENCY - 4, cycle + crossing_cycles + 8);
+    wait_cycles(STROBE_LATEST + 2);
+    read_status(ch, status);
+    wait_cycles(STATUS_LAG);
+    read_status(ch, status);
+    seen_center = int'($signed(status[9:0]));
+    seen_pending = status[20];
+    sent = (strobes.size() > 0);
+
+    if (seen_center != result_center || seen_pending != sent || strobes.size() > 1 || (sent && strobes[0].ch != ch)) begin
+      fail($sformatf("carrier 0 at %0d under %0d changes of CTRL[3]: center %0d, pending %0d, %0d offsets; whole results are center %0d with an offset and pending, or with neither",
+                     start, changes, seen_center, seen_pending, strobes.size(), result_center));
+      sent = seen_pending;
+    end else begin
+      note($sformatf("carrier 0 at %0d under %0d changes of CTRL[3]: center %0d from %0d, %s", start, changes,
+                     seen_center, center_before, sent ? "offset sent and pending" : "no offset and not pending"));
+    end
+
+    e = events.pop_front();
+    if (e.kind != EVENT_CARRIER || e.t != start || e.k != 0)
+      fail("bench: the held event is not the carrier 0");
+    saved_hold = model.offset_hold;
+    model.offset_hold = !sent;
+    apply_main(e);
+    model.offset_hold = saved_hold;
+    hold_from = -1;
+    wait_cycles(crossing_cycles);
+    check_status(ch);
+  endtask
+
+  task automatic test_hold();
+    int offsets_before;
+    int center_before;
+    bit sent;
+
+    watchdog_cycles = cycle + 5 * longint'(pass_cycles) + 200000;
+    eq_enabled = 0;
+    wait_orders_done();
+    wait_stream_idle();
+    wait_idle();
+    if (!ready_for_hold(3) || !ready_for_hold(2))
+      fail("bench: channels 2 and 3 are not ready for the hold test");
+
+    // hold set after a result is stored: the center is applied, with no offset and no pending
+    hold_result(3);
+    set_register(ADDR_CTRL, ctrl_with_hold(1));
+    wait_cycles(crossing_cycles);
+    offsets_before = offsets_expected;
+    center_before = model.get_center(3);
+    carrier_zero(3);
+    check_status(3);
+    if (offsets_expected != offsets_before || model.get_pending(3) || model.get_center(3) == center_before)
+      fail($sformatf("bench: under the hold channel 3 has center %0d (was %0d), pending %0d, %0d offsets",
+                     model.get_center(3), center_before, model.get_pending(3), offsets_expected - offsets_before));
+    order_range(3, 0, 60);
+    order_range(3, 2900, 2960);
+    wait_orders_done();
+
+    // a result of channel 3 stored under the hold waits, while a result of channel 2 is applied as the
+    // bit changes around its carrier 0 and is left cleared
+    hold_result(3);
+    hold_result(2);
+    hold_race(2, 0, sent);
+
+    // hold cleared after the result was stored: it sends its offset
+    offsets_before = offsets_expected;
+    carrier_zero(3);
+    check_status(3);
+    if (offsets_expected != offsets_before + 1 || !model.get_pending(3))
+      fail($sformatf("bench: after the hold channel 3 sent %0d offsets, pending %0d", offsets_expected - offsets_before,
+                     model.get_pending(3)));
+
+    // hold set while offsets are pending: their switches still come at the third carrier 0
+    set_register(ADDR_CTRL, ctrl_with_hold(1));
+    wait_cycles(crossing_cycles);
+    hold_switch(3);
+    if (sent)
+      hold_switch(2);
+    order_range(3, 0, 60);
+    order_range(2, 3000, 3060);
+    wait_orders_done();
+  endtask
+
   // run
 
   initial begin
@@ -2971,7 +3203,10 @@ module quemado_ce_tb;
       "workload": test_workload();
       "refill": test_refill();
       "offset": test_offset();
-      "startup": test_startup();
+      "startup": begin
+        test_startup();
+        test_hold();
+      end
       "edges": test_edges();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
