@@ -1582,12 +1582,11 @@ module quemado_ce_tb;
     while (!core_running)
       wait_cycles(8);
     reg_read(ADDR_ID, id);
-    if (id[31:8] !== IDENTITY || id[7:0] < 2 || id[7:0] > 4) begin
-      fail($sformatf("ID is 0x%08h", id));
-      lanes = 2;
-    end else begin
+    // the lane count is kept from a wrong ID, so that the other checks still time their passes
+    if (id[7:0] >= 2 && id[7:0] <= 4)
       lanes = id[7:0];
-    end
+    if (id[31:8] !== IDENTITY || id[7:0] < 2 || id[7:0] > 4)
+      fail($sformatf("ID is 0x%08h", id));
     pass_cycles = ((256 + lanes - 1) / lanes) * PILOTS;
     note($sformatf("%0d lanes, %0d cycles a pass", lanes, pass_cycles));
   endtask
