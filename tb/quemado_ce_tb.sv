@@ -3056,10 +3056,10 @@ module quemado_ce_tb;
                      ch, model.get_epoch(ch), model.get_pending(ch)));
   endtask
 
-  // A result applied while CTRL[3] is written at every fabric cycle with random values, from before the
-  // crossing time of its carrier 0 until after it, so that the core's copy changes at about every other copy.
-  // Either value may stand at the carrier 0, and the result must be applied whole under it. The model takes
-  // the carrier 0 once the outcome is known.
+  // A result applied while CTRL[3] is written at every fabric cycle, from before the crossing time of its
+  // carrier 0 until after it. The values alternate, and a copy is taken about every third fabric cycle (the
+  // copy gate's duty), so the core's copy changes at about every copy. Either value may stand at the carrier
+  // 0, and the result must be applied whole under it. The model takes the carrier 0 once the outcome is known.
   task automatic hold_race(int ch, bit last, output bit sent);
     longint start;
     bit [31:0] value;
@@ -3079,7 +3079,7 @@ module quemado_ce_tb;
     bus_list.delete();
     changes = 0;
     for (int i = 0; i < HOLD_WRITES; i++) begin
-      value = ctrl_with_hold((i == HOLD_WRITES - 1) ? last : 1'($urandom_range(1)));
+      value = ctrl_with_hold(last ^ 1'(HOLD_WRITES - 1 - i));
       if (i > 0 && value != bus_list[i - 1].wdata)
         changes++;
       bus_list.push_back(transfer(1, ADDR_CTRL, 3'd2, value));
