@@ -131,8 +131,8 @@ The testbench before the new tests (commit 44f849e, release 1.2 with the ID
 and CTRL values above) and after them were built as the sign-off command
 builds them and run with its command lines, three at a time, before and after
 alternating, twice. The lower CPU time of each run is kept. Other work on the
-machine (placement, timing and DRC runs of other builds) kept the load average
-at 14 to 15 on 15 cores. The other ten runs keep their cycle counts.
+machine (the timing, gate-level, DRC and synthesis runs of other builds) kept
+the load average at 14 to 15 on 15 cores. The other ten runs keep their cycle counts.
 
 ==============  ==========  ==========  ==========  =========
 run             cycles      cycles      before (s)  after (s)
