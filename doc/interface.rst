@@ -164,7 +164,7 @@ offset   name         type  reset         fields
                                           from release 1.3, 0x01 before),
                                           [31:16] 0x5143
 0x04     CTRL         RW    0x0000_0002   [2:0] SMOOTH_SHIFT, [3] OFFSET_HOLD
-                                          (release 1.3)
+                                          (release 1.3); [31:4] read 0
 0x08     DETECT       RW    0x0100_201A   [7:0] THRESHOLD (fraction of the previous
                                           peak, /256), [15:8] PRE_SPAN (bins),
                                           [23:16] TARGET (signed bins),

@@ -601,20 +601,30 @@ from a leaf of its own clock: the register bit from the register file's gated
 clock, the holding bit from the free fabric clock, and the core copy from the
 copy's gated clock, whose enable it shares with the other 319 bits of the copy.
 
-=====================  =====================  ========================================
-function               spares                 note
-=====================  =====================  ========================================
-register bit           1 SDFHx1, 1 AOI22,     stored inverted, so that its QN is the
-                       1 INV, 1 NAND2         bit; the NAND2 takes the synchronous
-                                              reset
-read-back of CTRL[3]   1 OAI21                ORs the word-1 select and the bit into the
-                                              read data of bit 3
-holding bit            1 SDFHx1, 1 AOI22      the copy-start select, stored inverted
-core copy              1 SDFHx1, 1 NAND2      the copy's load term with its reset
-hold term              1 NOR2, 1 INV          on the selected offset decision
-revision               1 NAND2 and one input  bit 9 gains the word-0 term; the word-0
-                       moved to a tie cell    input of bit 8 moves to a low tie
-=====================  =====================  ========================================
+==================  ======  ==========================  =====================================
+function            island  spares                      note
+==================  ======  ==========================  =====================================
+register bit        01      SDFHx1, AOI22, 2 INV,       the select takes the written bit and
+                            NAND2                       QN inverted and gives the next value;
+                                                        the NAND2 and an INV add the
+                                                        synchronous reset
+read data of        01      OAI21                       ORs the word-1 select and the next
+CTRL[3]                                                 value into bit 3
+revision            01, 03  NAND2; TIELO                bit 9 gains the word-0 term; the
+                                                        word-0 input of bit 8 moves to the
+                                                        low tie of island 03
+holding bit         00      SDFHx1, AOI22               the copy_start select, from the QN
+                                                        pins
+core copy           00, 02  SDFHx1, NOR2, 4 BUFx4       the copy's load term, whose
+                                                        complement also clears it in reset;
+                                                        the buffers delay the holding bit for
+                                                        hold in shift mode
+to the detector     08, 28  INV, BUFx4                  one gate about every 110 um
+hold term           51      NOR2, INV                   on the selected offset decision
+==================  ======  ==========================  =====================================
+
+Every flip-flop holds the register's own value, not its complement, so that
+each one matches its register of the synthesized RTL one to one.
 
 Each flip-flop taken into use joins the nearest scan chain in the metal
 layers, between two cells of that chain. The islands taken are given with the

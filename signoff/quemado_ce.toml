@@ -117,6 +117,15 @@ built = "$build/views/quemado_ce_shift.sdc"
 committed = "views/quemado_ce_shift_ff.sdc"
 built = "$build/views/quemado_ce_shift_ff.sdc"
 
+# faults of release 1.3's function, each a patch of the RTL that the bench must catch
+[[fault]]
+patch = "tests/faults/offset_hold_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_restored.patch"
+fails = "bench"
+
 # faults of this design; each damages the copy's routed database and final netlist, and its own check must catch it
 [[fault]]
 name = "slice_register_moved"
