@@ -395,3 +395,107 @@ item. S8 rests on reading alone, and S5's wire delay on the trial's figures.
        and the variant's sign-off holds it to the base.
      - the trial's ``frozen`` check: base layers, pins, pin order and outline
        unchanged, no cell added, removed, resized or moved, 11 nets rerouted
+
+Release 1.3 change review
+-------------------------
+
+The plan of release 1.3 (specification, "Release 1.3") was reviewed by reading
+against the requirements before the connection list was written, with the
+crossing of the new bit, the reset of the new flip-flops, scan, hold and a
+result applied while the bit changes worked through the spares and the
+detector's apply cycle. Each finding names the test or run that answers it.
+The runs are named in ``runs/eco-1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - OFFSET_HOLD sent to the core on a synchronizer of its own would reach
+       the core at another edge than the rest of the configuration, so one
+       copy could carry a new hold with an old tolerance, or the reverse.
+     - high
+     - The bit is bit 319 of the holding register and of the core's copy.
+       Its holding flip-flop loads with ``copy_start`` and its core flip-flop
+       on the copy's gated clock with the copy's load term, and the sign-off
+       configuration gives the holding spare the copy's qualified scheme.
+     - the sign-off's crossings and equiv checks (every register's next state
+       against the synthesized RTL); bench test (d) in ``+test=startup``
+   * - C2
+     - A spare flip-flop has no reset pin. A register bit without its reset
+       term would come up unknown or 1 and hold every offset after power-up;
+       a core copy without it would keep a hold across a core reset.
+     - high
+     - The register bit takes ``ahb_hresetn`` through a NAND2 ahead of its
+       data pin, and the core copy's load term includes the synchronized core
+       reset, as the copy's other bits do. The holding bit has no reset, as
+       in the RTL, and loads on the first ``copy_start`` after the settle
+       count.
+     - the sign-off's equiv (resets and registers); the four-state check
+       after each reset, which watches the three spare flip-flops and fails
+       on a copy without its load term (``xprop_spare_copy_unreset``); bench
+       ``+test=fabric_reset`` (CTRL from 0xD back to 0x2)
+   * - C3
+     - A spare flip-flop left off the chains is untested by scan, and one put
+       between flip-flops of two clocks needs a lockup latch that a metal
+       change cannot add. A stale chain order makes the shift simulation
+       expect the wrong length.
+     - medium
+     - Each spare flip-flop joins chain 0 between two flip-flops of its own
+       clock leaf. The stage walks the chains again and writes their order,
+       which the shift simulation and the layout check read.
+     - the layout check (8 chains, 968 and 7 of 965, spread 0.31%); the
+       shift simulation of the final netlist; the sign-off's slack check in
+       shift mode
+   * - C4
+     - No hold buffer can be added. A spare flip-flop on an early leaf, or
+       the core copy's data pin, timed in shift mode from the holding bit on
+       the tester's clock, misses hold at FF: the first trial of the list
+       missed by 48 ps (func) on an early leaf, and the data pin by 37 ps in
+       shift mode.
+     - high
+     - The stage takes the leaf whose nearest register is closest, not the
+       nearest buffer pin, and the holding bit reaches the core copy through
+       four spare buffers of islands 00 and 02.
+     - the stage's path report at FF, every new flip-flop path above
+       +15 ps; the sign-off's slack check in both modes
+   * - C5
+     - A result applied over two edges, or an offset port that looks at the
+       bit again when it sends, could send an offset without its pending, or
+       a pending without its offset, when the bit changes on the carrier 0.
+     - high
+     - The hold term sits on the selected offset decision ahead of the
+       pending set and the divider, so the center, the pending and the
+       divide start are registered at one edge from one value of the core's
+       copy. The offset port's register and the switch are untouched.
+     - bench tests (a) to (d) in ``+test=startup``; the fault
+       ``offset_hold_dropped`` fails the bench. Test (d) places the copy's
+       change near the apply edge but not on a chosen edge, so a design that
+       looks at the bit one cycle early passes it about seven times in eight.
+   * - C6
+     - The revision folded into the read multiplexer could still drive bit 8
+       of ID through another term, or bit 9 could take the word-0 term on a
+       read of another register.
+     - medium
+     - Bit 8's only word-0 term moves to a low tie, and bit 9 ORs the word-0
+       select, whose net the read multiplexer already has, into its read data.
+     - bench test (e) in ``+test=registers``; the fault
+       ``revision_restored`` fails the bench; the sign-off's equiv
+   * - C7
+     - CTRL read right behind its own write must give the new value, and a
+       read-back from the stored bit alone would give the old one.
+     - low
+     - The read data takes the select's output, which holds the data-phase
+       write, as bits 2 to 0 do.
+     - bench test (e): CTRL reads 0xC right behind a write
+   * - C8
+     - The core copy sits with the configuration in the south, 335 um from
+       the detector; an unbuffered wire breaks the slew limit or setup.
+     - low
+     - One spare gate about every 110 um on the west side.
+     - the sign-off's electrical and slack checks
