@@ -28,7 +28,7 @@ set_load 3 [all_outputs]
 # mean arrival in ps:
 #   clock             ss    ss own        ff    ff own
 #   core_clk       338.4     326.2     209.0     198.2
-#   fabric_clk     281.2     264.1     171.9     158.1
+#   fabric_clk     281.3     264.2     172.0     158.2
 # this file uses the ff arrivals of the sign-off
 
 # scan chains
@@ -57,11 +57,11 @@ set_output_delay -clock core_clk -min [expr {0 - 209.0}] $eq_outputs
 
 # south edge, ahb-lite
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
-set_input_delay -clock fabric_clk -max [expr {1375 + 171.9}] $ahb_inputs
-set_input_delay -clock fabric_clk -min [expr {0 + 171.9}] $ahb_inputs
+set_input_delay -clock fabric_clk -max [expr {1375 + 172.0}] $ahb_inputs
+set_input_delay -clock fabric_clk -min [expr {0 + 172.0}] $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
-set_output_delay -clock fabric_clk -max [expr {1375 - 171.9}] $ahb_outputs
-set_output_delay -clock fabric_clk -min [expr {0 - 171.9}] $ahb_outputs
+set_output_delay -clock fabric_clk -max [expr {1375 - 172.0}] $ahb_outputs
+set_output_delay -clock fabric_clk -min [expr {0 - 172.0}] $ahb_outputs
 
 # core reset
 # with the synchronizer bypassed, core_rst_n reaches the core registers directly and the tester holds it over many clocks, so one tester period bounds it
