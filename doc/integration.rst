@@ -14,7 +14,8 @@ Views
 each corner in a session of its own, so that no corner's delays reach another
 corner's view. The small views are committed under ``views/``, and the sign-off
 run holds them equal to the ones just built. The figures of the layout in these
-notes come from run signoff-09, a clean checkout of commit 571316c, unless a
+notes come from run signoff-10 of release 1.3, the metal-only variant of
+release 1.2's layout in the build of commit 2cdd9a7, unless a
 paragraph names another run.
 
 ==========================  =========  ===========================================
@@ -74,8 +75,8 @@ parasitics      the sign-off's extraction of the final  the flow's extraction, a
                 DEF (open extractor)                    views
 core_clk SS     338.4 ps                                326.2 ps
 core_clk FF     209.0 ps                                198.2 ps
-fabric_clk SS   281.2 ps                                264.1 ps
-fabric_clk FF   171.9 ps                                158.1 ps
+fabric_clk SS   281.3 ps                                264.2 ps
+fabric_clk FF   172.0 ps                                158.2 ps
 ==============  ======================================  ======================================
 
 The parasitics make the difference. In run signoff-07 (release 1.0.1) the open
@@ -114,7 +115,7 @@ removal of reconvergence pessimism gives it back: the model's session reads
 the same register slacks with the driver and without it.
 
 =======  ========  =============================================
-corner   model     sign-off, run signoff-09
+corner   model     sign-off, run signoff-10
 =======  ========  =============================================
 SS       915.0 ps  907.8 ps, the worst path of all, from
                    ``run_epoch[1]`` to ``stage_weight[2][17]`` of
@@ -176,9 +177,9 @@ its layer's tracks, with the DEF's layer and shape. A stand-in top then
 registers every east and west port outside the block in a flip-flop of its own,
 with the rest of each period as its budget, and is timed at SS and at FF twice:
 once with the block's Liberty model, and once flat with the block's netlist and
-SPEF. The two must agree within 5 ps on every port path. In run signoff-09
+SPEF. The two must agree within 5 ps on every port path. In run signoff-10
 the largest difference was 0.62 ps at SS (setup at ``offset_valid``) and
-0.45 ps at FF (setup at ``eq_est_valid``). Before the input buffers were placed
+0.44 ps at FF (setup at ``eq_est_valid``). Before the input buffers were placed
 beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
 model gives an input's wire as one lumped load.
 
@@ -198,7 +199,7 @@ input and the pin's own wire. The Liberty model gives that load as a lumped
 capacitance, which is accurate only while the first cell is close. Every
 input's buffer takes the nearest free sites to its pin and is held there, and
 the layout check measures the distance on the routed database: 1.2 to 1.6 um
-on every edge in run signoff-09, against the limit of 5 um. Outputs are driven
+on every edge in run signoff-10, against the limit of 5 um. Outputs are driven
 from up to 154 um inside the block.
 
 Signals are routed inside the macro on M1 to M7 only. The LEF blocks M1 to M7
@@ -212,7 +213,7 @@ The block's supply pins are its M9 straps, VDD and VSS, eight of each, which
 the top joins to its own grid. Below them, M8 straps and stacked vias reach the
 M1 and M2 rails and the banks' M4 supply pins. The static IR-drop budget of 2%
 per rail is the block's own share, and the top's drop adds to it. In run
-signoff-09 the static drop was 0.85% on VDD and 0.81% on VSS, with the supplies
+signoff-10 the static drop was 0.85% on VDD and 0.81% on VSS, with the supplies
 ideal at the M9 pins, and the power on the sustained workload at TT was
 38.6 mW, of which 16.4 mW in the four SRAMs (their Liberty values and the
 fixed 3.0 mW a bank of the limits, an estimate).
@@ -236,15 +237,15 @@ against the other.
 
 The project's clock tree measurement (``make clock-tree``) gives these
 insertion delays from the clock port on the extracted wires of the routed
-block, midway between early and late arrival (run signoff-09, in ps):
+block, midway between early and late arrival (run signoff-10, in ps):
 
 ==========  ===================  ======  =======  ======  ======  =======  ======
 clock       sinks                SS min  SS mean  SS max  FF min  FF mean  FF max
 ==========  ===================  ======  =======  ======  ======  =======  ======
-core_clk    6,926 registers      311.4   326.2    338.7   184.5   198.2    210.6
+core_clk    6,927 registers      311.4   326.2    338.7   184.5   198.2    210.6
 core_clk    4 SRAM clock pins    324.9   334.7    352.8   196.8   207.5    220.2
 core_clk    116 port registers   312.8   324.7    335.7   185.3   194.9    203.9
-fabric_clk  794 registers        256.8   264.1    271.8   152.2   158.1    163.5
+fabric_clk  796 registers        256.8   264.2    271.8   152.2   158.2    163.6
 ==========  ===================  ======  =======  ======  ======  =======  ======
 
 The skew among the core_clk registers is 27.4 ps at SS and 26.2 ps at FF, and
@@ -253,7 +254,9 @@ registers lie between 13.4 ps before and 9.5 ps after the mean at SS, and
 between 12.9 ps before and 5.7 ps after it at FF, inside 5% of the period
 (47 ps). The core_clk tree holds 441 buffers and ten clock gates, the
 fabric_clk tree 55 buffers and the register gate. No port register is behind a
-gate. The spare flip-flops are on no clock: their clock pins are tied low.
+gate. The unused spare flip-flops are on no clock: their clock pins are tied
+low. Release 1.3 put three of them on leaves: one on the register file's gated
+clock, one on fabric_clk and one on the configuration copy's gated clock.
 
 Each SRAM is clocked through its bank's gate, which stands beside the SRAM's
 clock pin with a buffer of its own after it, and is itself fed through a
@@ -285,7 +288,7 @@ The fabric_clk register gate (``u_registers.u_register_gate``) is clocked
 96 ps before the mean at SS, and its enable comes from the AHB ports, so those
 port paths have that much less of the period than their budget suggests. The
 sign-off command's own mean arrivals, which its port budgets use, read 12 to
-17 ps later than these at SS (338.4 ps for core_clk, 281.2 ps for fabric_clk).
+17 ps later than these at SS (338.4 ps for core_clk, 281.3 ps for fabric_clk).
 
 Every port is registered inside the block. The constraints give each port an
 input or output delay, which is the time outside the block, counted from the
@@ -323,14 +326,16 @@ Spare cells and metal-only changes
 The base layers carry 59 islands of spare cells (``spare_<island>_<kind>_<n>``,
 with their tie cells ``spare_<island>_tiehi_0`` and
 ``spare_<island>_tielo_0``), fixed and dont_touch, with every input tied and
-every output open. They draw 1.28 uW of leakage and no switching power in run
+every output open. They drew 1.28 uW of leakage and no switching power in run
 signoff-09, and their clock pins are tied low, so the top's clock tree does not
-see them. A metal-only change connects spares in the routing layers (M2 to M7)
+see them. Release 1.3 took 20 of them into use (``runs/eco-1.3.rst``). A metal-only change connects spares in the routing layers (M2 to M7)
 and leaves every cell, fill included, and the pins and outline where they are,
 so the LEF and the pin order of a variant equal the release's, while its GDS,
 netlist, SPEF and timing views must be taken from the variant
 (``doc/specification.rst``, "Metal-only ECO"). A spare flip-flop that a change
-takes into use is on no scan chain, and the chains keep their lengths.
+takes into use joins a scan chain in the metal layers, so the chain order
+changes: in release 1.3 chain 0 holds 968 flip-flops and the others 965, and
+the LEF and pin order equal release 1.2's.
 
 SRAMs
 -----

@@ -35,6 +35,8 @@ release     ca7b69d   whole, --release    +31.4     0           +10.0       n/a 
 spares-12   571316c   routed, hold ECO    +26.0     0           +10.3 (3)   none (4)    n/a    22,480       50,553
 signoff-09  571316c   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   50,549
 eco-trial   571316c   metal-only ECO      +33.2     0           +10.2       n/a         0 (7)  39,839 (5)   n/a
+eco-1.3     2cdd9a7   metal-only ECO      +26.0     0           +10.3 (3)   none (4)    0      22,480       n/a
+signoff-10  2cdd9a7   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -104,7 +106,15 @@ Records
   sign-off run of ten checks.
 * ``release-1.2.rst``: the release run of 1.2 (``release-1.2-report.txt``),
   and the own checks' damaged cases on its build (``own-check-cases.txt``).
+* ``bench-1.3.rst``: the testbench of release 1.3, its changed expected values
+  against 1.2's bench, the hold tests and the fault patches.
+* ``signoff-10.rst``: the whole run of record of release 1.3, SIGNOFF PASS,
+  with the project's own checks (``signoff-10-report.txt``, ``signoff.csv``).
+* ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
+  its record, hold on the new flip-flops and the trials before it; eco-1.3 is
+  the stage's own figure on the flow's extraction, with the router's count of
+  markers.
 
-The picture of the routed layout of signoff-09 is ``layout.png``, with the clock gates and the spare islands marked, and the
+The picture of the routed layout of signoff-10 is ``layout.png``, with the clock gates, the spare islands, the spares in use and the nets of the metal-only change marked, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.

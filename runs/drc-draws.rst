@@ -208,3 +208,26 @@ rule. The 237 windows never checked hold a median of 1 signal wire shape,
 against 3,129 in those checked, and lie mostly over and between the banks;
 they remain unchecked by any DRC run. The trial ECO's own run drew 81 windows
 of its variant, with no judged marker (``runs/eco-trial.rst``).
+
+Release 1.3
+-----------
+
+The variant of release 1.3 keeps the base layers of release 1.2 and routes 52
+nets again, so only the windows drawn on the variant count for it. The draws
+were run on the development build of commit 2cdd9a7, whose final DEF the run
+of record signoff-10 checked, at 4 jobs beside other runs; ``make
+drc-coverage`` also lists the windows that the nets of the metal-only change
+cross (``build/place/eco_nets.txt``):
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-10      none    81       81    81       0       39,620  in run
+seed1           1       81       51    132      0       39,614  28 min
+seed2           2       81       21    153      0       38,342  22 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+No draw found a marker in a judged rule. The 52 nets of the change cross 54
+windows, 37 of them drawn. Three of the nets have no wire, since they lost
+their last load to the change (the old read-data inverters' outputs and island
+00's low tie net).
