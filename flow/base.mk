@@ -43,8 +43,8 @@ $(BASE_PLACE)/12_final.odb $(BASE_PLACE)/11_eco.spef $(BASE_DEF): base
 
 # the rebuilt base against the digest of release 1.2's final DEF
 define check_digest
-test -s $(1) || { echo "FAIL base: $(1) is missing"; exit 1; }
-digest=$$(sha256sum < $(1) | cut -d' ' -f1); \
+test -s $(1) || { echo "FAIL base: $(1) is missing"; exit 1; }; \
+    digest=$$(sha256sum < $(1) | cut -d' ' -f1); \
     if [ "$$digest" = $(BASE_DEF_SHA256) ]; then \
         echo "PASS base: final DEF of the rebuilt base equals release $(BASE_RELEASE)'s ($(BASE_DEF_SHA256))"; \
     else \

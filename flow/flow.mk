@@ -289,10 +289,11 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/8_global_place.def flow/picture.tcl
 	test -s $@
 
 check-floorplan: $(PLACE_DIR)/9_scan_stitch.odb
-	status=0; CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 || status=$$?; \
+	status=0; CHECK_DB=$< SPARE_USED_LIST= $(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 || status=$$?; \
 	    grep -E '^(PASS|FAIL|INFO)' $(LOG_DIR)/check_floorplan.log; exit $$status
 
-# each case damages a copy of the placed design, and the check must fail on it
+# each case damages a copy of the placed design, and the check must fail on it; the placed
+# design is the base's before any metal-only change, so no spare is in use there
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.tcl)
 
 check-floorplan-cases: $(PLACE_DIR)/9_scan_stitch.odb
@@ -303,7 +304,7 @@ check-floorplan-cases: $(PLACE_DIR)/9_scan_stitch.odb
 	    CASE_IN=$< CASE_OUT=$(PLACE_DIR)/cases/$$name.odb \
 	        $(PNR) $$case > $(PLACE_DIR)/cases/$$name.make.log 2>&1 || \
 	        { echo "$$name: the damaged design was not written"; exit 1; }; \
-	    if CHECK_DB=$(PLACE_DIR)/cases/$$name.odb $(PNR) scripts/check_floorplan.tcl \
+	    if CHECK_DB=$(PLACE_DIR)/cases/$$name.odb SPARE_USED_LIST= $(PNR) scripts/check_floorplan.tcl \
 	        > $(PLACE_DIR)/cases/$$name.log 2>&1; then \
 	        echo "$$name: the check passed a damaged design"; exit 1; \
 	    fi; \

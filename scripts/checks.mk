@@ -88,6 +88,10 @@ define check_spares
 CHECK_DB=$(1) SPARE_LISTING=$(SPARE_LISTING) SCAN_LISTING=$(SCAN_LISTING) $(PNR) scripts/check_spares.tcl
 endef
 
+# the placed design is the base's before any metal-only change: its own chains, no spare in use
+check-spares-placed check-spares-placed-cases: SPARE_USED_LIST =
+check-spares-placed check-spares-placed-cases: SCAN_LISTING = $(SCAN_PLACED_LISTING)
+
 define spare_verdict
 @mkdir -p $(CHECK_DIR)
 @status=0; $(call check_spares,$<) > $(CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
@@ -100,7 +104,7 @@ endef
 check-spares: $(ROUTED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
 	$(call spare_verdict,spares)
 
-check-spares-placed: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+check-spares-placed: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_PLACED_LISTING)
 	$(call spare_verdict,spares_placed)
 
 # each case damages a copy of the design or of the list of spares in use (an empty list where
@@ -146,5 +150,5 @@ endef
 check-spares-cases: $(ROUTED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
 	$(call spare_cases,$(CHECK_DIR)/cases)
 
-check-spares-placed-cases: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_LISTING)
+check-spares-placed-cases: $(PLACED_DB) $(SPARE_LISTING) $(SCAN_PLACED_LISTING)
 	$(call spare_cases,$(CHECK_DIR)/cases_placed)
