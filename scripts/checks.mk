@@ -78,8 +78,9 @@ PLACED_DB := $(PLACE_DIR)/9_scan_stitch.odb
 
 # spares that a metal-only change took into use, as the change lists them beside its
 # database; the layout check reads the list too, for the chains. A release without the file
-# has none in use.
-SPARE_USED_LIST ?= $(wildcard $(PLACE_DIR)/spares_used.txt)
+# has none in use. The list is looked up by each make anew: a make that started before the
+# change wrote it would otherwise pass an empty value down to the makes that it starts.
+SPARE_USED_LIST := $(wildcard $(PLACE_DIR)/spares_used.txt)
 export SPARE_USED_LIST
 
 .PHONY: check-spares-placed check-spares-placed-cases
