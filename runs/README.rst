@@ -37,6 +37,7 @@ signoff-09  571316c   whole sign-off      +33.2     0           +10.2       n/a 
 eco-trial   571316c   metal-only ECO      +33.2     0           +10.2       n/a         0 (7)  39,839 (5)   n/a
 eco-1.3     2cdd9a7   metal-only ECO      +26.0     0           +10.3 (3)   none (4)    0      22,480       n/a
 signoff-10  2cdd9a7   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
+release     c7fe1b2   whole, --release    +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -110,6 +111,9 @@ Records
   against 1.2's bench, the hold tests and the fault patches.
 * ``signoff-10.rst``: the whole run of record of release 1.3, SIGNOFF PASS,
   with the project's own checks (``signoff-10-report.txt``, ``signoff.csv``).
+* ``release-1.3.rst``: the release run of 1.3 on c7fe1b2, SIGNOFF FAIL on the
+  faults check from an empty list of the spares in use, and its fix
+  (``release-1.3-report.txt``).
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of

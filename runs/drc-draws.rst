@@ -225,9 +225,16 @@ run             seed    windows  new   covered  judged  stock   time
 signoff-10      none    81       81    81       0       39,620  in run
 seed1           1       81       51    132      0       39,614  28 min
 seed2           2       81       21    153      0       38,342  22 min
+seed3           3       81       15    168      0       40,006  23 min
 ==============  ======  =======  ====  =======  ======  ======  ======
 
-No draw found a marker in a judged rule. The 52 nets of the change cross 54
-windows, 37 of them drawn. Three of the nets have no wire, since they lost
+No draw found a marker in a judged rule. The four draws checked 168 of the 405
+windows, the same count as on release 1.2's layout. The 237 windows never
+checked hold a median of 1 signal wire shape, against 3,129 in those checked.
+The 52 nets of the change cross 54 windows, 39 of them drawn; the 15 not drawn
+lie along the west side's long wire to the detector (column 3, rows 3 to 29),
+at the foot of the register file (column 5, row 0, where 8 of the nets run, and
+row 3) and beside the detector (column 2, row 31, and column 4, rows 35 and
+36). Three of the nets have no wire, since they lost
 their last load to the change (the old read-data inverters' outputs and island
 00's low tie net).
