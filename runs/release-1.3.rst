@@ -1,5 +1,5 @@
 release-1.3: the release run, failed on the faults check
-=======================================================
+========================================================
 
 ``make signoff SIGNOFF_FLAGS="--release -j 8" THREADS=8`` ran on a clean
 checkout of commit c7fe1b2. It synthesized the 1.3 RTL and laid out the base
