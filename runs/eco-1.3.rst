@@ -18,7 +18,8 @@ item                                    figure
 spares taken into use                   20 of 1,121 (table below)
 cells added, removed, resized, moved    0, 0, 0, 0 of 574,813
 nets routed again                       52: the touched nets; no other net's wire
-                                        length changed
+                                        length changed (one other net's route
+                                        changed, below)
 wire length added                       611.05 um
 stage time                              66 s (47 to 83 s over the trials)
 detailed routing stopped with DRT-1231  no
@@ -35,6 +36,21 @@ island   spares                                           function
 28       BUFx4                                            to the detector
 51       NOR2, INVx2                                      hold term
 =======  ===============================================  ================================
+
+The sign-off's frozen check counts 53 nets routed again. The project's own
+comparison of the base's and the variant's final DEFs (``scripts/def_net_diff.py
+BASE VARIANT build/place/eco_nets.txt``, on the build of the release run of
+f56d059) finds 53 nets added or changed: the 19 new nets and 33 of release
+1.2's whose connections or routes changed, which are the stage's 52, and
+``net2262``, which the stage did not touch. The router moved one vertical M3
+jog of that net, at (36.5, 18.7) um, about 3 um north of island 00, 0.144 um
+to the west:
+its M2 wire grew and its M4 wire shrank by 0.144 um each, and it has one M3-M4
+via fewer. Its wire length is unchanged, so the stage's report, which compares
+each net's length and not its shapes, counted it with the untouched nets. By its place, the moved jog lies in the
+DRC window of column 3, row 1, which island 00's new nets also cross and which
+is not among the 15 windows of the change left undrawn (``runs/drc-draws.rst``,
+"Release 1.3").
 
 Each flip-flop took the leaf of its own clock whose nearest register is
 closest: the register bit ``spare_01_sdff_0`` clknet_leaf_10 of the register
