@@ -37,7 +37,8 @@ signoff-09  571316c   whole sign-off      +33.2     0           +10.2       n/a 
 eco-trial   571316c   metal-only ECO      +33.2     0           +10.2       n/a         0 (7)  39,839 (5)   n/a
 eco-1.3     2cdd9a7   metal-only ECO      +26.0     0           +10.3 (3)   none (4)    0      22,480       n/a
 signoff-10  2cdd9a7   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
-release     c7fe1b2   whole, --release    +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
+release     c7fe1b2   --release, fail(8)  +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
+release     f56d059   whole, --release    +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -49,7 +50,9 @@ are the deck's judged markers in its sample of windows (signoff-02's all at the
 SRAM pins). (6) signoff-05 was stopped before its record; its slacks are the
 flow's own figure after the ECO. (7) eco-trial is the variant of the trial
 change on signoff-09's layout, with the sign-off's figures on the variant and
-its drc in its own draw of 81 windows.
+its drc in its own draw of 81 windows. (8) The release run on c7fe1b2 ended
+SIGNOFF FAIL on the faults check, from an empty list of the spares in use
+(``release-1.3.rst``).
 
 Records
 -------
@@ -111,9 +114,13 @@ Records
   against 1.2's bench, the hold tests and the fault patches.
 * ``signoff-10.rst``: the whole run of record of release 1.3, SIGNOFF PASS,
   with the project's own checks (``signoff-10-report.txt``, ``signoff.csv``).
-* ``release-1.3.rst``: the release run of 1.3 on c7fe1b2, SIGNOFF FAIL on the
-  faults check from an empty list of the spares in use, and its fix
-  (``release-1.3-report.txt``).
+* ``release-1.3.rst``: the release run of 1.3 on f56d059, SIGNOFF PASS
+  (``release-1.3-report.txt``), and the earlier run on c7fe1b2, SIGNOFF FAIL on
+  the faults check from an empty list of the spares in use, with its fix; the
+  own checks' damaged cases on the build of the release run
+  (``own-check-cases.txt``).
+* ``synth-1.3.rst``: where the synthesis of the 1.3 RTL grew against 1.2's,
+  unit by unit and by cell kind.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
