@@ -12,7 +12,10 @@ Views
 
 ``make views`` writes the views of the routed block into ``build/views/``,
 each corner in a session of its own, so that no corner's delays reach another
-corner's view. The small views are committed under ``views/``, and the sign-off
+corner's view: in the committed models, the rising delay from fabric_clk to
+``ahb_hreadyout`` at the least load and slew is 316.2 ps in
+``quemado_ce_ss.lib`` and 184.7 ps in ``quemado_ce_ff.lib``, so the fast view
+does not carry the slow corner's delays. The small views are committed under ``views/``, and the sign-off
 run holds them equal to the ones just built. The figures of the layout in these
 notes come from run signoff-10 of release 1.3, the metal-only variant of
 release 1.2's layout in the build of commit 2cdd9a7, unless a
