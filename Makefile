@@ -49,7 +49,6 @@ define stamp
 endef
 
 include tools/tools.mk
-include flow/base.mk
 -include flow/flow.mk
 -include flow/views.mk
 include flow/eco_metal.mk
@@ -79,13 +78,11 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the synthesis of the RTL and the base layout side by side, then the metal-only change, the
-# whole sign-off run and the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole layout from the sources, then the whole sign-off run and the project's own checks;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff:
-	$(MAKE) -j2 synth base
-	$(MAKE) check-base gds views
+signoff: gds views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks
@@ -99,8 +96,10 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# the layout checks need release 1.2's commit for the base, so they run in make signoff
-ci-flow: equiv gating gating-cases
+# the flow through placement with its checks and their damaged cases, the equivalence of the
+# synthesized and placed netlists, the early sign-off of the placed layout, and the gating tests
+ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases check-spares-placed \
+    check-spares-placed-cases scan-shift scan-shift-cases gating gating-cases
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE

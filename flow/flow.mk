@@ -204,10 +204,7 @@ place: $(PLACE_DIR)/9_scan_stitch.odb $(PLACE_DIR)/pin_order.csv
 floorplan: $(PLACE_DIR)/5_grid.odb
 
 # each stage runs again when the digest of its inputs and of these settings changes (its
-# .sha256 stamp), and never for a new date alone. With LAYOUT = metal the layout is the base's
-# with a metal-only change (flow/base.mk, flow/eco_metal.mk), and these stages don't run.
-ifeq ($(LAYOUT),full)
-
+# .sha256 stamp), and never for a new date alone
 $(PLACE_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,flow/floorplan.tcl flow/common.tcl flow/flow.mk $(SYNTH_NETLIST) $(SDC_FILE),$(PNR_STAMP))
 
@@ -279,8 +276,6 @@ pin-order: $(PLACE_DIR)/pin_order.csv
 $(PLACE_DIR)/pin_order.csv: $(PLACE_DIR)/8_global_place.def flow/pin_order.tcl
 	tclsh flow/pin_order.tcl $< $@
 
-endif
-
 layout-picture: $(PLACE_DIR)/layout.png
 
 $(PLACE_DIR)/layout.png: $(PLACE_DIR)/8_global_place.def flow/picture.tcl
@@ -325,8 +320,6 @@ final: $(PLACE_DIR)/12_final.odb
 
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-ifeq ($(LAYOUT),full)
-
 $(PLACE_DIR)/10_cts.sha256: $(PLACE_DIR)/9_scan_stitch.odb FORCE
 	$(call stamp,$(PLACE_DIR)/9_scan_stitch.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/clock_tree.tcl flow/corners.tcl flow/common.tcl flow/flow.mk,$(PNR_STAMP))
 
@@ -353,8 +346,6 @@ $(PLACE_DIR)/12_final.sha256: $(PLACE_DIR)/11_eco.odb FORCE
 $(PLACE_DIR)/12_final.odb: $(PLACE_DIR)/12_final.sha256
 	@mkdir -p $(FINAL_DIR)
 	$(call run_stage,flow/final.tcl)
-
-endif
 
 $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v: $(PLACE_DIR)/12_final.odb
 

@@ -16,9 +16,9 @@ CHECK_DIR := $(BUILD)/checks
 # must fail on. A check from another file joins with a rule of its own, such as own-checks: NAME.
 .PHONY: own-checks own-check-cases check-layout check-layout-cases check-spares check-spares-cases
 
-own-checks: check-base check-layout check-spares scan-shift scan-shift-final
+own-checks: check-layout check-spares scan-shift scan-shift-final
 
-own-check-cases: check-base-cases eco-metal-cases check-floorplan-cases check-layout-cases check-spares-cases \
+own-check-cases: eco-metal-cases check-floorplan-cases check-layout-cases check-spares-cases \
     scan-shift-cases scan-shift-final-cases
 
 check-layout: $(ROUTED_DB)

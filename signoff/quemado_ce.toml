@@ -4,17 +4,11 @@ design = "design.json"
 [vars]
 build = "build"
 
-# release 1.3: the RTL of record synthesized, and the layout of release 1.2's base layers with a
-# metal-only change (flow/base.mk, flow/eco_metal.mk)
+# the RTL of record synthesized and laid out on every layer, in release 1.3's outline and pins
 [files]
 synth = "$build/synth/quemado_ce.v"
 def = "$build/final/quemado_ce.def"
 gds = "$build/final/quemado_ce.gds"
-
-[frozen]
-start = "$build/base/source/build/final/quemado_ce.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 connects spare cells of release 1.2's base layers and reroutes the touched nets, so every cell, fill included, every pin and the outline stay"
 
 [[mode]]
 name = "func"
@@ -63,11 +57,6 @@ reason = "request and acknowledge toggles of the configuration and status copies
 scheme = "qualified"
 from = ["u_config_sync.hold", "u_status_sync.hold"]
 reason = "the holding registers stand still while their copy's request toggle is outstanding, and the receiving side loads them only when the synchronized toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["spare_00_sdff_0"]
-reason = "the spare flip-flop that stands for u_config_sync.hold[319], the holding bit of CTRL[3] OFFSET_HOLD in release 1.3; it loads with copy_start as the other holding bits do, and the core copy's gate loads its copy only when the synchronized toggle changes"
 
 [[allow]]
 what = "latch"
