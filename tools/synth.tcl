@@ -42,7 +42,11 @@ set_design_rules -same_polarity
 # constraints
 read_sdc -read_dir [dict get $options sdc_dir] [dict get $options sdc]
 
-synthesize -effort [dict get $options effort] -stages $out/stages
+# high effort also builds at medium effort and keeps the one that its layout estimate rates
+# better (FLOW-047). The pick flipped between releases 1.2 and 1.3 on a 0.2% rating, for 5% more
+# cells, and at 869 ps the medium build placed 12 ps worse and over the outline's area. A dump
+# leaves the further build out (FLOW-043), so the netlist is always the high-effort build.
+synthesize -effort [dict get $options effort] -stages $out/stages -dump map=$out/mapped_registers.tsv
 
 # reports
 report_results > $out/results.txt
