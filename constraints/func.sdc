@@ -1,5 +1,5 @@
 # core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period 869 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -57,7 +57,7 @@ set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # core reset
 # core_rst_n is asynchronous and reaches only the first stage of reset_sync here, so one core period bounds it
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 941
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 869
 # a nominal arrival at the clock edge gives the timer a start point, so the synchronizer's first stage is not reported unconstrained
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 # the synchronizer takes care of hold at an asynchronous input
@@ -65,7 +65,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # scan
 # scan_in reaches only the scan data pins, which scan_en deselects in functional mode, so one core period bounds it
-set_max_delay -ignore_clock_latency -from [get_ports scan_in] 941
+set_max_delay -ignore_clock_latency -from [get_ports scan_in] 869
 # a nominal arrival gives the timer a start point at the first flop of each chain
 set_input_delay 0 -clock core_clk [get_ports scan_in]
 # scan_in holds still in functional mode, so no hold check starts from it
@@ -76,8 +76,8 @@ set_output_delay 0 -clock core_clk [get_ports scan_out]
 
 # core and fabric crossings
 # config_sync and status_sync pass a toggle through sync_cell and hold their words until it is seen, so one core period bounds the skew
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 941
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 869
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 869
 # the two clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -4,7 +4,8 @@ design = "design.json"
 [vars]
 build = "build"
 
-# the RTL of record synthesized and laid out on every layer, in release 1.3's outline and pins
+# release 2.0: the RTL of record synthesized and laid out on every layer, in release 1.3's
+# outline and pins, as the 1.15 GHz speed grade
 [files]
 synth = "$build/synth/quemado_ce.v"
 def = "$build/final/quemado_ce.def"
@@ -31,10 +32,15 @@ reason = "scan chains are swapped in and stitched after synthesis, and test_mode
 [power]
 workload = "test=workload"
 
-# release 1.1 recovers power by clock gating, from 49.2 mW in release 1.0.1
+# release 2.0 runs core_clk at 869 ps (1.15 GHz); the locked 941 ps stays the longest period
+[[goal]]
+figure = "period_ns"
+max = 0.869
+
+# the energy per cycle of the 41.0 mW goal at 941 ps (38.58 pJ), at 869 ps
 [[goal]]
 figure = "power_mw"
-max = 41.0
+max = 44.4
 
 [[crossing]]
 scheme = "synchroniser"
