@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "fabric_clk",

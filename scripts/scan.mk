@@ -1,7 +1,7 @@
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_FINAL_DIR := $(BUILD)/scan_shift_final
 SCAN_LISTING := $(PLACE_DIR)/scan_chains.csv
-SCAN_PLACED_LISTING ?= $(SCAN_LISTING)
+SCAN_PLACED_LISTING := $(SCAN_LISTING)
 SCAN_BENCH := scripts/scan_shift.sv
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME).v
 

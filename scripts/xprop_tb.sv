@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-  localparam realtime CORE_PERIOD = 0.941ns;
+  localparam realtime CORE_PERIOD = 0.869ns;
   localparam realtime FABRIC_PERIOD = 2.5ns;
   localparam int SWEEP_CYCLES = 2048;
 

@@ -2,7 +2,7 @@
 
 module gating_reset_tb;
 
-  localparam real CORE_PERIOD = 0.941;
+  localparam real CORE_PERIOD = 0.869;
   localparam real FABRIC_PERIOD = 2.5;
   localparam int EXTRACTOR = 0;
   localparam int DETECTOR = 1;
