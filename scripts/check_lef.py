@@ -145,6 +145,17 @@ def read_order(path, dbu):
     return order
 
 
+def read_rows(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = [row for row in csv.reader(handle) if row]
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    if len(rows) < 2:
+        raise InputError(f"{path}: no pins")
+    return rows
+
+
 class Report:
     def __init__(self):
         self.failed = False
@@ -169,6 +180,9 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--release-lef", help="the LEF of an earlier release, whose outline and signal pins must stay")
+    parser.add_argument("--release-pins", help="that release's pin order, which must stay row for row")
+    parser.add_argument("--release", default="earlier", help="the release's name in the report")
     args = parser.parse_args()
 
     try:
@@ -176,6 +190,9 @@ def main():
         dbu = design["dbu"]
         library = read_lef(args.lef, dbu)
         order = read_order(args.pins, dbu)
+        earlier = read_lef(args.release_lef, dbu) if args.release_lef else None
+        earlier_rows = read_rows(args.release_pins) if args.release_pins else None
+        rows = read_rows(args.pins) if args.release_pins else None
     except InputError as error:
         print(f"FAIL input: {error}")
         return 2
@@ -276,6 +293,38 @@ def main():
         elif pin["use"] != use or not pin["shapes"]:
             faults.append(f"{name} has USE {pin['use']} and {len(pin['shapes'])} shapes")
     report.item("supply", faults, "VDD (POWER) and VSS (GROUND) are pins")
+
+    # a drop-in for an earlier release keeps its outline, its signal pins' shapes and its pin order
+    if earlier is not None:
+        faults = []
+        if earlier["size"] != library["size"]:
+            faults.append(f"the outline is {um(library['size'][0])} x {um(library['size'][1])} um, "
+                          f"release {args.release}'s {um(earlier['size'][0])} x {um(earlier['size'][1])} um")
+        for name in sorted(set(earlier["pins"]) | set(library["pins"])):
+            if name not in library["pins"]:
+                faults.append(f"{name} is in release {args.release}'s LEF only")
+            elif name not in earlier["pins"]:
+                faults.append(f"{name} is not in release {args.release}'s LEF")
+            elif library["pins"][name]["use"] != earlier["pins"][name]["use"]:
+                faults.append(f"{name} has USE {library['pins'][name]['use']}, "
+                              f"release {args.release} {earlier['pins'][name]['use']}")
+            elif library["pins"][name]["use"] == "SIGNAL" and \
+                    library["pins"][name]["shapes"] != earlier["pins"][name]["shapes"]:
+                faults.append(f"{name} has other shapes than in release {args.release}")
+        signals = sum(1 for pin in library["pins"].values() if pin["use"] == "SIGNAL")
+        report.item(f"release.{args.release}.pins", faults,
+                    f"outline and the {signals} signal pins' layers and shapes as in release {args.release}")
+    if earlier_rows is not None:
+        faults = []
+        if rows[0] != earlier_rows[0]:
+            faults.append(f"the columns are {','.join(rows[0])}, release {args.release}'s {','.join(earlier_rows[0])}")
+        for number, (have, want) in enumerate(zip(rows[1:], earlier_rows[1:]), 2):
+            if have != want:
+                faults.append(f"line {number} is {','.join(have)}, release {args.release}'s {','.join(want)}")
+        if len(rows) != len(earlier_rows):
+            faults.append(f"{len(rows) - 1} pins, release {args.release} has {len(earlier_rows) - 1}")
+        report.item(f"release.{args.release}.pin_order", faults,
+                    f"{len(rows) - 1} pins in release {args.release}'s order, edges, layers and places")
 
     return 1 if report.failed else 0
 

@@ -6,6 +6,12 @@ INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/$(TOP).lef
 INTEGRATION_NETLIST ?= $(INTEGRATION_VIEWS)/$(TOP).v
 INTEGRATION_PINS ?= $(firstword $(wildcard views/$(TOP)_pins.csv) $(INTEGRATION_VIEWS)/$(TOP)_pins.csv)
 INTEGRATION_DEF ?= $(FINAL_DIR)/$(TOP).def
+
+# release 2.0 is a drop-in for release 1.3, whose hand-off LEF and pin order are kept here
+INTEGRATION_RELEASE ?= 1.3
+INTEGRATION_RELEASE_VIEWS ?= views/release-$(INTEGRATION_RELEASE)
+INTEGRATION_RELEASE_ARGS = --release $(INTEGRATION_RELEASE) \
+    --release-lef $(INTEGRATION_RELEASE_VIEWS)/$(TOP).lef --release-pins $(INTEGRATION_RELEASE_VIEWS)/$(TOP)_pins.csv
 INTEGRATION_LIBERTY_ss ?= $(INTEGRATION_VIEWS)/$(TOP)_ss.lib
 INTEGRATION_LIBERTY_ff ?= $(INTEGRATION_VIEWS)/$(TOP)_ff.lib
 INTEGRATION_SPEF_ss ?= $(INTEGRATION_VIEWS)/$(TOP)_ss.spef
@@ -29,7 +35,7 @@ TOP_DIR := $(INTEGRATION_DIR)/top
 check-integration: $(INTEGRATION_DIR)/ss/liberty.csv $(INTEGRATION_DIR)/ff/liberty.csv
 	@status=0; \
 	python3 scripts/check_lef.py --lef $(INTEGRATION_LEF) --def $(INTEGRATION_DEF) --pins $(INTEGRATION_PINS) \
-	    || status=1; \
+	    $(INTEGRATION_RELEASE_ARGS) || status=1; \
 	python3 scripts/compare_integration.py --tolerance $(INTEGRATION_TOLERANCE) \
 	    --table $(INTEGRATION_DIR)/comparison.txt \
 	    --corner ss $(INTEGRATION_DIR)/ss/liberty.csv $(INTEGRATION_DIR)/ss/flat.csv \
@@ -97,7 +103,7 @@ check-integration-cases: $(INTEGRATION_DIR)/ss/flat.csv
 	    status=0; \
 	    if [ $$kind = lef ]; then \
 	        python3 scripts/check_lef.py --lef $$damaged --def $(INTEGRATION_DEF) --pins $(INTEGRATION_PINS) \
-	            > $$verdict 2>&1 || status=$$?; \
+	            $(INTEGRATION_RELEASE_ARGS) > $$verdict 2>&1 || status=$$?; \
 	    else \
 	        { $(call integration_run,liberty,ss,$$damaged,$(INTEGRATION_CASE_DIR)/$$name.csv); }; \
 	        python3 scripts/compare_integration.py --tolerance $(INTEGRATION_TOLERANCE) \
