@@ -61,6 +61,7 @@ include scripts/clock.mk
 include scripts/power.mk
 include scripts/sram.mk
 include scripts/mutant_formal.mk
+include scripts/trial.mk
 include scripts/gating.mk
 -include tools/mutants.mk
 

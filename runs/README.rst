@@ -39,6 +39,8 @@ eco-1.3     2cdd9a7   metal-only ECO      +26.0     0           +10.3 (3)   none
 signoff-10  2cdd9a7   whole sign-off      +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 release     c7fe1b2   --release, fail(8)  +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 release     f56d059   whole, --release    +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
+trial-med   91dd080   routed, hold ECO    +23.8     0           +10.3 (3)   none (4)    0      22,880       53,953
+trial-high  91dd080   routed, hold ECO    +18.5     0           +10.0 (3)   none (4)    0      22,747       52,036
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -52,7 +54,9 @@ flow's own figure after the ECO. (7) eco-trial is the variant of the trial
 change on signoff-09's layout, with the sign-off's figures on the variant and
 its drc in its own draw of 81 windows. (8) The release run on c7fe1b2 ended
 SIGNOFF FAIL on the faults check, from an empty list of the spares in use
-(``release-1.3.rst``).
+(``release-1.3.rst``). (9) trial-med and trial-high are the release 1.3 RTL at 869 ps, with
+the medium and the high build of synthesis (``trial-2.0.rst``); slack is the
+flow's own after routing.
 
 Records
 -------
@@ -121,6 +125,9 @@ Records
   (``own-check-cases.txt``).
 * ``synth-1.3.rst``: where the synthesis of the 1.3 RTL grew against 1.2's,
   unit by unit and by cell kind.
+* ``trial-2.0.rst``: the release 1.3 RTL synthesized and laid out at 869 ps,
+  the failing endpoints at placement by unit and stage, and the two builds of
+  synthesis.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
