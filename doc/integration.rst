@@ -232,8 +232,9 @@ the block's figure should be taken again with its views.
 Clocks and resets
 -----------------
 
-``core_clk`` (941 ps) and ``fabric_clk`` (2.5 ns) are asynchronous. The top
-drives each from a buffer no weaker than ``BUFx2_ASAP7_75t_R``. Each clock has
+``core_clk`` (869 ps in release 2.0, 941 ps up to release 1.3) and
+``fabric_clk`` (2.5 ns) are asynchronous. The top drives each from a buffer no
+weaker than ``BUFx2_ASAP7_75t_R``. Each clock has
 its own tree inside the block, so the top balances its tree to the mean
 insertion delay at the block's registers and need not balance one clock
 against the other.

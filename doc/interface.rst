@@ -12,12 +12,18 @@ Clocks and modes
 ==============  ===========  ======================================  ==============
 clock           port         functional                              scan shift
 ==============  ===========  ======================================  ==============
-core            core_clk     941 ps (1.0625 GHz)                     10 ns
+core            core_clk     869 ps (1.15 GHz) in release 2.0,       10 ns
+                             941 ps (1.0625 GHz) up to release 1.3
 fabric          fabric_clk   2.5 ns (400 MHz), asynchronous to core  10 ns
 ==============  ===========  ======================================  ==============
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry
 the tester clock in phase. In functional mode both are 0.
+
+Release 2.0 and release 1.3 have the same function, ports and latency, and
+both read ID as 0x5143_02LL, so the speed grade cannot be told from the
+registers. A release 2.0 block may also be run at any core_clk period up to
+941 ps.
 
 Ports
 -----
