@@ -5,8 +5,9 @@ QUEMADO-CE is the channel estimator of a four-tuner ISDB-T gateway. It takes
 the carrier stream of the shared FFT engine, keeps the scattered pilots of four
 mode 3 channels in four pilot banks, measures each channel's delay profile, and
 answers the equalizer's requests with one interpolated channel estimate per
-cycle. It is hardened flat as one ASAP7 block, ``quemado_ce``, at 1.0625 GHz
-(941 ps), with four ``fakeram7_2048x39`` memories.
+cycle. It is hardened flat as one ASAP7 block, ``quemado_ce``, with four
+``fakeram7_2048x39`` memories, in two speed grades: 1.15 GHz (869 ps) from
+release 2.0, and 1.0625 GHz (941 ps) up to release 1.3.
 
 The ports, registers and the rules that a neighbor can observe are given in
 ``interface.rst``. This document gives the arithmetic, the units and the
@@ -440,7 +441,8 @@ Throughput
 ~~~~~~~~~~
 
 The shortest mode 3 symbol (guard 1/32) is 1,039.5 us, or 1,104,468 cycles at
-941 ps. One pass takes ceil(256/L) x 1,873 cycles without stalls.
+941 ps and 1,196,202 at 869 ps. The refresh limit stays 1,104,468 cycles at
+both clocks. One pass takes ceil(256/L) x 1,873 cycles without stalls.
 
 =====  ======================  ================
 L      four passes (cycles)    share of symbol
@@ -641,6 +643,104 @@ read multiplexer of ID and left out of logic optimization, so that a later
 metal-only release changes a bit by moving one wire from the low tie to the
 high one. Release 1.3 does not build this.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the 1.15 GHz speed grade of the block: the RTL of record laid
+out again on every layer for core_clk at 869 ps, as a drop-in for release 1.3.
+Function, outline, pins, pin order and the 16-cycle latency stay as in
+release 1.3, and ID stays 0x5143_02LL. Release 1.3 remains the 1.0625 GHz
+grade.
+
+Targets
+^^^^^^^
+
+====================  ==========================================================
+target                value
+====================  ==========================================================
+core_clk, func mode   869 ps at SS (1.151 GHz), setup met at SS, TT and FF with
+                      28 ps of setup uncertainty and 5% OCV; 941 ps stays the
+                      longest period that the block may be run at
+port budgets          the outside delays of "Port budgets", so 539 ps inside for
+                      fft_* and 493 ps for offset_* and eq_*; port registers
+                      within 5% of 869 ps (43 ps) of the mean arrival
+power                 at most 44.4 mW on the workload at TT
+outline               89.262 x 446.310 um, starting utilization 54% within the
+                      floorplan check's 0.5%, pins at release 1.3's places,
+                      layers and order
+latency, refresh      16 cycles for every request; refresh as locked
+the rest              as release 1.3: fabric_clk, scan shift, hold
+                      uncertainty, layers, SLVT at most 35%, IR drop, slices,
+                      scan balance and spares
+====================  ==========================================================
+
+The power goal keeps the energy per cycle of release 1.1's goal: 41.0 mW at
+941 ps is 38.6 pJ a cycle, and 38.6 pJ at 869 ps is 44.4 mW. Release 1.3 drew
+38.58 mW on the workload at 941 ps (run signoff-10), 36.3 pJ a cycle. The
+logic and the clock tree switch per cycle, so at a fixed energy per cycle
+their power grows with the clock, while leakage and the SRAMs' estimate do
+not.
+
+Trial
+^^^^^
+
+The trial (``runs/trial-2.0.rst``) laid out the release 1.3 RTL at 869 ps in
+release 1.3's floorplan. Synthesis at high effort also builds at medium effort
+and kept the medium build, with 53,953 cells and a starting utilization of
+54.62%, over the outline, and 22 failing endpoints at placement (WNS -34.9
+ps). The high build alone has 52,036 cells, starts at 54.28% and places with
+11 failing endpoints (WNS -23.0 ps, TNS -153.8 ps), so synthesis keeps the high
+build from release 2.0 on. The same choice made release 1.3's synthesis 2,591
+cells larger than release 1.2's, in units whose RTL had not changed. With the
+high build, the failing endpoints at placement are:
+
+==========================  =====  =========  =================================
+stage                       count  worst ps   path
+==========================  =====  =========  =================================
+correlator squarers         6      -23.0      16 x 16 square in one cycle
+correlator lane products    4      -22.4      twiddle register to two
+                                              multipliers
+detector divider            1      -3.6       dividend and multiply by 683
+==========================  =====  =========  =================================
+
+After the tree, repair and routing the trial met 869 ps by the flow's own
+extraction (+18.5 ps at SS), with the worst paths spread over the extractor,
+the interpolator, the detector and the correlator. The RTL fixes below take
+the failing stages off the placement's list, so that the repair starts from a
+placed layout that meets timing.
+
+RTL changes
+^^^^^^^^^^^
+
+No port gains or loses a cycle, and the interpolator, whose read schedule
+"Latency and schedule" derives, is not changed. The plan put three changes
+forward, one for each failing stage of the trial. The review ("Release 2.0
+plan review" in ``design_review.rst``) built each one alone and all three
+together, and only the squarers' change is kept:
+
+* **Squarers.** A run result x of 16 bits is split into a signed high byte h
+  and an unsigned low byte l, x = 256h + l. The operand stage, which selects
+  the lane, now also forms h^2, l^2 and h x l, and registers h^2 and l^2 side
+  by side as one word 65,536h^2 + l^2 (l^2 < 65,536) with h x l (16 bits
+  signed). The square stage adds 512 (h x l) to that word. The squares keep
+  their cycle. At placement both stages have about +40 ps, against -23.0 ps
+  for the whole square in the trial, and the starting utilization is 54.36%.
+* **Lane products** (not kept). One twiddle register for each multiplier
+  took the lane products from -22.4 to +13.6 ps at placement, but alone it
+  started at 54.63%, outside the outline's tolerance. After routing, the
+  trial's lane products already had +27.1 ps.
+* **Divider** (not kept). Registering the dividend 2(e - TARGET) + 769 instead
+  of e - TARGET removed no logic level, since synthesis had folded the
+  doubling and the constant into the multiply by 683, and it made the placed
+  divider worse (-14.0 ps) and added 677 cells. After routing the trial's
+  divider had +33.5 ps.
+
+The interpolator's angle multiplexer (``lane_lag``) and the detector's TARGET
+subtraction failed only in the medium build, and are watched at each
+placement with the window select (``lane_entry`` to ``fir_tap``), the
+extractor's ``fetch_select`` to ``delta`` and ``fir_coef`` to
+``fir_product``, which the review found within 6 ps of zero in one netlist.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -651,15 +751,19 @@ the mean clock arrival at the block's registers. The block keeps the rest of
 the period for the input buffer and the wire to the port register, or for the
 clock-to-output delay, the wire and the output buffer:
 
-==================  =========  ===============  ==============
-ports               clock      outside (delay)  inside
-==================  =========  ===============  ==============
-fft_*               core       330 ps           611 ps
-offset_*            core       376 ps           565 ps
-eq_*                core       376 ps           565 ps
-ahb_*               fabric     1.375 ns         1.125 ns
-scan_* (shift)      tester     3.0 ns           7.0 ns
-==================  =========  ===============  ==============
+==================  =========  ===============  ===============  ===============
+ports               clock      outside (delay)  inside, 941 ps   inside, 869 ps
+==================  =========  ===============  ===============  ===============
+fft_*               core       330 ps           611 ps           539 ps
+offset_*            core       376 ps           565 ps           493 ps
+eq_*                core       376 ps           565 ps           493 ps
+ahb_*               fabric     1.375 ns         1.125 ns         1.125 ns
+scan_* (shift)      tester     3.0 ns           7.0 ns           7.0 ns
+==================  =========  ===============  ===============  ===============
+
+Releases up to 1.3 run core_clk at 941 ps, and release 2.0 at 869 ps. The
+outside delays are the neighbors' and stay the same at both clocks, so the
+time inside falls by the 72 ps of the period.
 
 The central band puts the east and west port registers within 45 um of their
 pins, which is about 40 ps of wire at M4 and M6.
@@ -856,6 +960,8 @@ input                      file
 =========================  ==================================================
 routed database            ``place/12_final.odb`` of the base
 parasitics before          ``place/11_eco.spef`` of the base
+final DEF                  ``final/quemado_ce.def`` of the base
+                           (``ECO_BASE_DEF``), for the record
 connection list            one pin a line (``ECO_PATCH``)
 =========================  ==================================================
 
@@ -925,32 +1031,64 @@ nets routed again          ``place/eco_nets.txt``
 record                     ``place/reports/eco_metal_record.txt``
 paths of the flip-flops    ``place/reports/eco_metal_paths.rpt``
 views                      ``views/`` as ``make views`` writes them
+patched sources            ``sources/rtl/`` and their ``design.json``
+their synthesis            ``synth/quemado_ce.v``
 reports and log            ``place/reports/eco_metal_*``, ``place/logs/``
 =========================  ==================================================
 
-With ``LAYOUT = metal``, the default from release 1.3, the layout stages of the
-flow do not run. ``make base`` lays out the base release again from its own
-commit in ``build/base/source``, and the variant takes ``build/place`` and
-``build/final``, so that every check and view reads it where it read the
-release before. The stage's inputs are stamped by content like every stage,
-and the base is never written.
+The base is the routed layout of the same build, and the variant's folder is
+``build/eco_<name>`` for the change that ``ECO_NAME`` selects (``trial`` unless
+make is given another), so the base is never written and the block's own
+checks and views still read it. The stage's inputs are stamped by content like
+every stage, the base's final DEF and the comparison script among them.
+``make eco-metal`` writes the database, the DEF, the netlist and the record,
+and ``make eco-metal-views`` the GDS and the views, in a make of its own that
+takes the variant's folder as its layout and the database as built.
 
 The record gives the spares taken into use, the cells added, removed, resized
 and moved (the stage stops on any), the nets routed again and the wire length
 that they added, whether detailed routing stopped with DRT-1231 (a pin
 without access point, which the stage would then meet by removing the wires
-of the nets named and routing again), and the stage's time.
+of the nets named and routing again), the worst setup and hold slack of every
+scene before and after the change on the flow's extraction, and the stage's
+time. It ends with a comparison of every net's routed shapes in the variant's
+final DEF with those in the base's (``scripts/def_net_diff.py``), which make
+runs after the stage:
+
+* the touched nets routed again, each with its wire length and via count
+  before and after, and any touched net whose shapes did not change;
+* every untouched net whose shapes changed, with its wire length on each
+  layer and its count of each via before and after, and the wires, vias and
+  patches that differ;
+* untouched nets added, removed or connected otherwise, which a list that the
+  stage accepted cannot give;
+* the number of nets whose shapes changed, touched and untouched.
+
+Wires are compared as the longest runs on each layer and track, so a net whose
+route statements are cut or ordered otherwise over the same metal is
+unchanged, while a jog that moves at equal length is a change. The router
+moved an M3 jog of ``net2262`` by 0.144 um in release 1.3, which the length
+comparison of the record of that release could not see. Because the router
+may move untouched nets, the comparison lists them and does not stop the
+stage.
+
+``make eco-metal-shape-cases`` copies the variant's final DEF, moves one jog of
+an untouched net whose route equals the base's by one track, at the same
+length on every layer and with the same vias, and fails unless the comparison
+lists that net among the untouched nets whose shapes changed. It runs with
+``make own-check-cases``.
 
 Sign-off of a change
 ^^^^^^^^^^^^^^^^^^^^
 
-The block's configuration (``signoff/quemado_ce.toml``) describes the variant.
-Its ``[frozen]`` table names the rebuilt base's final DEF and keeps the base
-layers, the pins, the pin order and the outline. The RTL of record is
-``rtl/``, synthesized as usual, and the equivalence check proves the variant's
-netlist equal to that synthesis, while the RTL check compares it with the RTL.
-A register that a spare now stands for is named by the spare's instance where
-the configuration names registers, with the reason.
+A change has a sign-off configuration of its own, with the block's limits
+(``signoff/quemado_ce_eco.toml`` for the trial), which describes the variant.
+Its ``[frozen]`` table names the base's final DEF and keeps the base layers,
+the pins, the pin order and the outline. The equivalence check proves the
+variant's netlist equal to the synthesis of the patched sources, and the RTL
+check compares it with those sources (the ``design.json`` of the variant's
+folder). A register that a spare now stands for is named by the spare's
+instance where the configuration names registers, with the reason.
 
 Scan of the spares
 ^^^^^^^^^^^^^^^^^^
@@ -961,3 +1099,47 @@ net that fed the second one, its scan enable the second one's enable net, and
 its output feeds the second one's scan input. The stage walks the chains from
 each scan input again and writes their order, which the shift simulation of
 the final netlist and the layout check then hold.
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change on release 2.0 leaves ``rtl/`` and the flow as released,
+so that make lays out the base from them, and keeps what is its own in
+``eco/<name>/``:
+
+=====================  =======================================================
+file                   content
+=====================  =======================================================
+``rtl.patch``          the change of the RTL, against ``rtl/`` of the release
+``connections.txt``    the connection list, in the names of the base's netlist
+``registers.txt``      registers that the change adds, which synthesis of the
+                       copy keeps beside ``constraints/registers.txt``; only
+                       where the change adds one
+=====================  =======================================================
+
+Make applies the patch to a copy of the sources in the variant's folder and
+synthesizes the copy. That synthesis is the reference of the equivalence
+check, and the patched copy holds the RTL check's sources. Nothing is taken
+from the repository's history, so a checkout without history builds the
+change. The connection list names nets and cells of one base's synthesis and
+holds for that base only. On another base the stage stops before its first
+edit, at the first pin, cell or net that is not where the list says.
+
+========================  ====================================================
+make                      result
+========================  ====================================================
+``make eco-rtl``          the patched copy, its design file and its synthesis
+``make eco-metal``        the variant's database, DEF, netlist, chains and
+                          record
+``make eco-metal-views``  the GDS and the hand-off views of the variant
+``make eco-trial``        the three above
+========================  ====================================================
+
+Each change has its own sign-off configuration ("Sign-off of a change"), run
+with ``-D build=`` naming the build that holds the base and the variant.
+
+The trial (``eco/trial/``) is release 1.2's trial change made on release 2.0.
+The write enable takes ``hreadyout_q`` as one more term, so that a write
+presented in the first cycle of an error response is dropped, and the
+acknowledge synchronizer of the configuration copy gains a third stage in the
+fabric domain. Its run is recorded in ``runs/eco-trial-2.0.rst``.

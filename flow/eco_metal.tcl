@@ -13,8 +13,19 @@ if {[file normalize $variant_place] eq [file normalize $::env(PLACE_DIR)]} {
   error "the variant would overwrite the base in $::env(PLACE_DIR)"
 }
 
+proc worst_slacks {} {
+  set slacks {}
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+  }
+  return $slacks
+}
+
 read_spef $::env(ECO_BASE_SPEF)
 report_corners eco_metal_before
+set slacks_before [worst_slacks]
 
 proc find_pin {reference} {
   set cut [string last / $reference]
@@ -403,15 +414,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 close $listing
 
 # the stage's record
-set lengths_after [wire_lengths]
 set added 0
-set moved_wires 0
-dict for {name length} $lengths_after {
+dict for {name length} [wire_lengths] {
   set before [expr {[dict exists $lengths_before $name] ? [dict get $lengths_before $name] : 0}]
   set added [expr {$added + $length - $before}]
-  if {$length != $before && ![dict exists $touched $name]} {
-    incr moved_wires
-  }
 }
 set record [open $reports/eco_metal_record.txt w]
 puts $record "spares used: [dict size $used]"
@@ -419,7 +425,7 @@ foreach name [lsort [dict keys $used]] {
   puts $record "  [format %-24s $name] [[[[block] findInst $name] getMaster] getName]"
 }
 puts $record "cells added 0, removed 0, resized 0, moved 0 (of [dict size $cells])"
-puts $record "nets rerouted: [dict size $touched] touched, and $moved_wires more whose wire length changed"
+puts $record "nets rerouted: [dict size $touched] touched"
 puts $record [format "wire length added: %.2f um" [to_um $added]]
 puts $record "detailed routing stopped with DRT-1231: no"
 close $record
@@ -459,6 +465,14 @@ foreach name $flops {
 
 set seconds [expr {[clock seconds] - $started}]
 set record [open $reports/eco_metal_record.txt a]
+puts $record [format "%-12s %-6s %10s %10s" scene check before_ps after_ps]
+set checks {}
+foreach scene [sta::scenes] {
+  lappend checks [$scene name] setup [$scene name] hold
+}
+foreach {scene check} $checks before $slacks_before after [worst_slacks] {
+  puts $record [format "%-12s %-6s %10.1f %10.1f" $scene $check $before $after]
+}
 puts $record "stage time: $seconds s"
 close $record
 puts "metal-only change took $seconds s"

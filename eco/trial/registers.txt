@@ -1,0 +1,1 @@
+u_config_sync.ack_sync
