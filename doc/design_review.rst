@@ -499,3 +499,89 @@ The runs are named in ``runs/eco-1.3.rst``.
      - low
      - One spare gate about every 110 um on the west side.
      - the sign-off's electrical and slack checks
+
+Release 2.0 plan review
+-----------------------
+
+The plan of release 2.0 (specification, "Release 2.0") was reviewed after the
+trial (``runs/trial-2.0.rst``) and before the RTL changes landed, by building
+each proposed change alone and all three together through synthesis and
+placement, one netlist of them through routing, and by working the trial's
+paths, the outline's area and the goals through. Each finding names the run
+or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Registering the divider's dividend 2(e - TARGET) + 769 removes no logic
+       level, since synthesis had folded the doubling and the constant into
+       the multiply by 683. Placed, the divider failed at 5 endpoints
+       (-14.0 ps) against 1 (-3.6 ps) in the trial, and the change added 677
+       cells.
+     - medium
+     - The change is dropped. The divider had +33.5 ps after routing in the
+       trial, and +36.6 ps with the squarers' change.
+     - ``make trial-endpoints`` at placement and after routing of each build
+   * - S2
+     - The outline has little area to spare. All three changes together
+       started at 54.46% against the floorplan check's 54.5%, and the lane's
+       twiddle copies alone at 54.63%, outside it, because synthesis maps a
+       changed text anew.
+     - high
+     - Each change is judged by the floorplan stage's starting utilization.
+       Only the squarers' change is kept (54.36%).
+     - the floorplan stage's start figure and ``make check-floorplan`` in CI
+   * - S3
+     - Unchanged paths moved by up to 32 ps at placement from one netlist to
+       the next, and the three changes together gave nothing back after
+       routing (+12.1 ps against the trial's +18.5 ps).
+     - medium
+     - Changes are decided on a routed run as well as at placement. The
+       window select, the extractor's ``fetch_select`` to ``delta`` and
+       ``fir_coef`` to ``fir_product`` are watched with the trial's list.
+     - ``make trial-endpoints`` on the placed and routed stages of each
+       build (the squarers' change: +24.0 ps after routing)
+   * - S4
+     - The bank read registers are documented at the macro, but the layout
+       places them 98 to 148 um from the read-data pins. Their stage has
+       +482 ps only because the SRAM's typical-only model gives 239.8 ps
+       whatever the load.
+     - low
+     - The specification describes the placement as it is, and figures on
+       paths through the SRAM are marked as estimates.
+     - the sign-off's slack check, which notes that paths touching the SRAM
+       are estimates
+   * - S5
+     - The power goal of 44.4 mW scales the whole 41.0 mW goal with the
+       clock, but 12.7 mW of it (the SRAMs' fixed figure and leakage) does not
+       scale, so the same energy per cycle of the switching part gives
+       43.3 mW.
+     - low
+     - The goal stays 44.4 mW, the same energy per cycle as the 41.0 mW goal
+       at 941 ps, which the release's targets name. The specification states
+       that leakage and the SRAM estimate do not scale, and the record gives
+       the measured energy per cycle of both grades.
+     - the sign-off's power goal
+   * - S6
+     - The interface, the integration notes and the README gave 941 ps as the
+       functional clock, and both grades read the same ID.
+     - low
+     - Both grades are given, and the interface says that the grade cannot be
+       told from ID.
+     - reading
+   * - S7
+     - The locked limits still give a longest period of 0.941 ns and no power
+       goal, so 869 ps and 44.4 mW stand only in the block's own
+       configuration.
+     - low
+     - The locked limits are the customer's and are not changed. The 869 ps
+       period and the power bound are goals of the block's configuration, and
+       the sign-off's ``goals`` check holds the run to them.
+     - the sign-off's ``goals`` check

@@ -303,7 +303,7 @@ edge   stage
 1      q and r, jump detection, eq_req_ready update
 2-4    read slot: bank address registers
 +1     SRAM samples the address
-+2     read register at the macro
++2     read register of the bank
 +3     bank select, transport to the band, epoch select and twiddle lookup
 +4     derotation products
 +5     derotated pilot in the window
@@ -316,6 +316,12 @@ edge   stage
 15     rounding and saturation
 16     output register, eq_est_valid
 =====  ===========================================================
+
+The read register of a bank is placed by the flow between the macro and the
+band, 98 to 148 um from the read-data pins in the trial of release 2.0, which
+splits the transport between edges +2 and +3. The SRAM's timing view is
+typical only and gives its read delay whatever the load, so slack on paths
+through the macro is an estimate.
 
 A request's read slot starts at edge 2, or at edge 3 when the request accepted
 one cycle before was a jump. A continuing request uses one lane in that slot. A
@@ -806,6 +812,16 @@ The core clock enters on the south edge and its tree spans the whole height.
 The SRAM clock pins are joined to the register tree after the tree is built.
 Port registers stay within 5% of the period of the mean arrival. Flip-flop and
 clock cells are LVT; SLVT is kept to 35% of cells and used where paths need it.
+
+The extractor, the detector and the register file are placed in regions of
+their own, and the legalizer keeps every cell that is not a member out of them.
+The tree builder places the clock gates of these units and the buffers of
+their branches inside the regions, next to their registers. Before the tree is
+legalized, each tree cell that overlaps a unit region joins that region's
+group, so that it stays where the tree was balanced. Pushed to the region's
+edge instead, the extractor's branch arrived 18 ps after the register mean,
+and the routed core_clk skew at SS was 35.7 ps instead of 25.3 ps
+(``runs/skew-2.0.rst``).
 
 Each SRAM is clocked through its bank's gate, which stands beside the SRAM's
 clock pin and drives it through a buffer. The gate's own buffer is first hung

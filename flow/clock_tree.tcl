@@ -266,6 +266,43 @@ foreach tap $bank_taps {
   }
 }
 
+# tree cells in the unit regions
+# the legalizer keeps every cell that is not a member out of a unit region, and pushed the
+# tree cells that the builder had placed in one out to its edge, up to 10 um from where the
+# tree was balanced, which made the extractor's branch 18 ps late. Each tree cell that
+# overlaps a unit region joins its group instead.
+set unit_regions {}
+foreach region [[block] getRegions] {
+  if {[string match unit_* [$region getName]]} {
+    lappend unit_regions [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]
+  }
+}
+set joined 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanout -from $source -only_cells -trace_arcs all] {
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] &&
+          ![get_property $cell is_clock_gate]} {
+        continue
+      }
+      set inst [[block] findInst [get_full_name $cell]]
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set cell_box [$inst getBBox]
+      foreach {group box} $unit_regions {
+        if {[$cell_box xMax] > [$box xMin] && [$cell_box xMin] < [$box xMax] &&
+            [$cell_box yMax] > [$box yMin] && [$cell_box yMin] < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+}
+puts "$joined tree cells kept in the unit regions"
+
 # legalize the tree
 detailed_placement
 estimate_parasitics -placement
