@@ -288,11 +288,17 @@ module profile_correlator #(
   // shared squarers, one lane per cycle
   assign square_go = stage_run_last[8] || square_lane != '0;
 
-  // the selected run is registered ahead of the squarers, which fill a cycle alone
+  // a 16 x 16 square does not fit one cycle at 869 ps, so each run x = 256 h + l is split into
+  // a signed high byte h and an unsigned low byte l: the operand stage registers h^2 and l^2
+  // side by side with h l, and the square stage adds 512 h l to that word
   logic                 operand_valid;
   logic [LANE_BITS-1:0] operand_lane;
-  logic signed [15:0]   operand_re;
-  logic signed [15:0]   operand_im;
+  logic signed [15:0]   selected_re;
+  logic signed [15:0]   selected_im;
+  logic [30:0]          byte_squares_re;
+  logic [30:0]          byte_squares_im;
+  logic signed [15:0]   byte_cross_re;
+  logic signed [15:0]   byte_cross_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,18 +315,25 @@ module profile_correlator #(
 
   // the lane selects decode every code of the counter, so that a lane count other than
   // a power of two leaves no code that reads or writes outside the arrays
-  always_ff @(posedge clk) begin
-    operand_re <= '0;
-    operand_im <= '0;
+  always_comb begin
+    selected_re = '0;
+    selected_im = '0;
     for (int l = 0; l < LANES; l++) begin
       if (square_lane == LANE_BITS'(l)) begin
-        operand_re <= run_re[l];
-        operand_im <= run_im[l];
+        selected_re = run_re[l];
+        selected_im = run_im[l];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_squares_re <= byte_squares(selected_re);
+    byte_squares_im <= byte_squares(selected_im);
+    byte_cross_re <= byte_cross(selected_re);
+    byte_cross_im <= byte_cross(selected_im);
     operand_lane <= square_lane;
-    square_re <= operand_re * operand_re;
-    square_im <= operand_im * operand_im;
+    square_re <= byte_squares_re + {{6{byte_cross_re[15]}}, byte_cross_re, 9'd0};
+    square_im <= byte_squares_im + {{6{byte_cross_im[15]}}, byte_cross_im, 9'd0};
     sum_lane <= operand_lane;
   end
 
@@ -366,5 +379,22 @@ module profile_correlator #(
   for (genvar l = 0; l < LANES; l++) begin : g_power
     assign bin_power[36 * l +: 36] = power[l];
   end
+
+  // {h^2, l^2}, with l^2 below 65,536
+  function automatic logic [30:0] byte_squares(input logic signed [15:0] value);
+    logic signed [7:0] high;
+    logic [7:0]        low;
+    high = value[15:8];
+    low = value[7:0];
+    return {15'(high * high), 16'(low * low)};
+  endfunction
+
+  function automatic logic signed [15:0] byte_cross(input logic signed [15:0] value);
+    logic signed [7:0] high;
+    logic signed [8:0] low;
+    high = value[15:8];
+    low = {1'b0, value[7:0]};
+    return 16'(high * low);
+  endfunction
 
 endmodule
