@@ -1,5 +1,5 @@
 # core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period 869 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -29,39 +29,39 @@ set_load 3 [all_outputs]
 # extraction, mode func)
 # mean arrival in ps:
 #   clock             ss    ss own        ff    ff own
-#   core_clk       338.4     326.2     209.0     198.2
-#   fabric_clk     281.3     264.2     172.0     158.2
+#   core_clk       377.0     360.1     228.0     215.0
+#   fabric_clk     204.8     201.3     126.7     123.6
 # this file uses the ff arrivals of the sign-off
 
 # east edge, fft engine
 set fft_inputs [get_ports {fft_valid fft_channel fft_phase fft_carrier fft_re fft_im}]
-set_input_delay -clock core_clk -max [expr {330 + 209.0}] $fft_inputs
-set_input_delay -clock core_clk -min [expr {0 + 209.0}] $fft_inputs
-set_output_delay -clock core_clk -max [expr {330 - 209.0}] [get_ports fft_ready]
-set_output_delay -clock core_clk -min [expr {0 - 209.0}] [get_ports fft_ready]
+set_input_delay -clock core_clk -max [expr {330 + 228.0}] $fft_inputs
+set_input_delay -clock core_clk -min [expr {0 + 228.0}] $fft_inputs
+set_output_delay -clock core_clk -max [expr {330 - 228.0}] [get_ports fft_ready]
+set_output_delay -clock core_clk -min [expr {0 - 228.0}] [get_ports fft_ready]
 set offset_outputs [get_ports {offset_valid offset_channel offset_value}]
-set_output_delay -clock core_clk -max [expr {376 - 209.0}] $offset_outputs
-set_output_delay -clock core_clk -min [expr {0 - 209.0}] $offset_outputs
+set_output_delay -clock core_clk -max [expr {376 - 228.0}] $offset_outputs
+set_output_delay -clock core_clk -min [expr {0 - 228.0}] $offset_outputs
 
 # west edge, equalizer
 set eq_inputs [get_ports {eq_req_valid eq_req_channel eq_req_carrier}]
-set_input_delay -clock core_clk -max [expr {376 + 209.0}] $eq_inputs
-set_input_delay -clock core_clk -min [expr {0 + 209.0}] $eq_inputs
+set_input_delay -clock core_clk -max [expr {376 + 228.0}] $eq_inputs
+set_input_delay -clock core_clk -min [expr {0 + 228.0}] $eq_inputs
 set eq_outputs [get_ports {eq_req_ready eq_est_valid eq_est_re eq_est_im}]
-set_output_delay -clock core_clk -max [expr {376 - 209.0}] $eq_outputs
-set_output_delay -clock core_clk -min [expr {0 - 209.0}] $eq_outputs
+set_output_delay -clock core_clk -max [expr {376 - 228.0}] $eq_outputs
+set_output_delay -clock core_clk -min [expr {0 - 228.0}] $eq_outputs
 
 # south edge, ahb-lite
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
-set_input_delay -clock fabric_clk -max [expr {1375 + 172.0}] $ahb_inputs
-set_input_delay -clock fabric_clk -min [expr {0 + 172.0}] $ahb_inputs
+set_input_delay -clock fabric_clk -max [expr {1375 + 126.7}] $ahb_inputs
+set_input_delay -clock fabric_clk -min [expr {0 + 126.7}] $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
-set_output_delay -clock fabric_clk -max [expr {1375 - 172.0}] $ahb_outputs
-set_output_delay -clock fabric_clk -min [expr {0 - 172.0}] $ahb_outputs
+set_output_delay -clock fabric_clk -max [expr {1375 - 126.7}] $ahb_outputs
+set_output_delay -clock fabric_clk -min [expr {0 - 126.7}] $ahb_outputs
 
 # core reset
 # core_rst_n is asynchronous and reaches only the first stage of reset_sync here, so one core period bounds it
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 941
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 869
 # a nominal arrival at the clock edge gives the timer a start point, so the synchronizer's first stage is not reported unconstrained
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 # the synchronizer takes care of hold at an asynchronous input
@@ -69,7 +69,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # scan
 # scan_in reaches only the scan data pins, which scan_en deselects in functional mode, so one core period bounds it
-set_max_delay -ignore_clock_latency -from [get_ports scan_in] 941
+set_max_delay -ignore_clock_latency -from [get_ports scan_in] 869
 # a nominal arrival gives the timer a start point at the first flop of each chain
 set_input_delay 0 -clock core_clk [get_ports scan_in]
 # scan_in holds still in functional mode, so no hold check starts from it
@@ -80,8 +80,8 @@ set_output_delay 0 -clock core_clk [get_ports scan_out]
 
 # core and fabric crossings
 # config_sync and status_sync pass a toggle through sync_cell and hold their words until it is seen, so one core period bounds the skew
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 941
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 869
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 869
 # the two clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
