@@ -15,11 +15,12 @@ each corner in a session of its own, so that no corner's delays reach another
 corner's view: in the committed models, the rising delay from fabric_clk to
 ``ahb_hreadyout`` at the least load and slew is 316.2 ps in
 ``quemado_ce_ss.lib`` and 184.7 ps in ``quemado_ce_ff.lib``, so the fast view
-does not carry the slow corner's delays. The small views are committed under ``views/``, and the sign-off
-run holds them equal to the ones just built. The figures of the layout in these
-notes come from run signoff-10 of release 1.3, the metal-only variant of
-release 1.2's layout in the build of commit 2cdd9a7, unless a
-paragraph names another run.
+does not carry the slow corner's delays. The small views are committed under
+``views/``, and the sign-off run holds them equal to the ones just built.
+Section "Release 2.0 against release 1.3" gives the figures of release 2.0
+(run signoff-11) that the top sees. The later sections give release 1.3's
+figures (run signoff-10, the metal-only variant of release 1.2's layout),
+unless a paragraph names another run.
 
 ==========================  =========  ===========================================
 view                        committed  made from the routed database by
@@ -185,6 +186,41 @@ the largest difference was 0.62 ps at SS (setup at ``offset_valid``) and
 0.44 ps at FF (setup at ``eq_est_valid``). Before the input buffers were placed
 beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
 model gives an input's wire as one lumped load.
+
+Release 2.0 against release 1.3
+-------------------------------
+
+Release 2.0 is a drop-in for release 1.3 with core_clk at 869 ps. Its LEF
+abstract and pin order equal release 1.3's byte for byte, and the integration
+check holds them to the copies in ``views/release-1.3/``. The function, the
+ports, the protocols and the 16-cycle latency are the same, and both releases
+read ID as 0x5143_02LL. What changes for the top:
+
+==============================  =====================  =====================
+figure                          release 1.3            release 2.0
+==============================  =====================  =====================
+core_clk period                 941 ps                 869 ps
+core_clk minimum period, SS     915.0 ps               842.4 ps
+model
+core_clk minimum period, FF     525.9 ps               492.0 ps
+model
+fabric_clk minimum period,      1,095.2 / 614.6 ps     1,029.7 / 605.0 ps
+SS / FF model
+core_clk mean arrival at the    338.4 / 209.0 ps       377.0 / 228.0 ps
+registers, SS / FF (SDC views)
+fabric_clk mean arrival, SS /   281.3 / 172.0 ps       204.8 / 126.7 ps
+FF (SDC views)
+==============================  =====================  =====================
+
+The outside delays of every port are the same at both clocks, so the time
+inside the block falls by 72 ps: 539 ps for ``fft_*`` and 493 ps for
+``offset_*`` and ``eq_*``. The top's tree must balance core_clk to the later
+mean of release 2.0, about 39 ps later at SS than release 1.3's, and
+fabric_clk to a mean about 77 ps earlier, and take the new Liberty arcs. The
+minimum periods above are the models' own: each is the period less the worst
+setup slack of the paths between registers of that clock inside the block, in
+the model's session. A release 2.0 block may also run core_clk at any period
+up to 941 ps.
 
 Outline and pins
 ----------------
