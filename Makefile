@@ -115,9 +115,11 @@ $(BUILD)/equiv/place/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 # the routed layout, for runs/layout.png
 routed-picture: $(FINAL_DIR)/layout.png
 
-# with the spares in use and the nets of the metal-only change marked
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.py $(PLACE_DIR)/spares_used.txt
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PLACE_DIR)/spares_used.txt $(PLACE_DIR)/eco_nets.txt \
+# a metal-only variant's picture marks its spares in use and the nets of the change
+PICTURE_MARKS = $(if $(wildcard $(PLACE_DIR)/spares_used.txt),$(PLACE_DIR)/spares_used.txt $(PLACE_DIR)/eco_nets.txt)
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ $(PICTURE_MARKS) \
 	    > $(LOG_DIR)/routed_picture.log 2>&1 || \
 	    { tail -n 30 $(LOG_DIR)/routed_picture.log; exit 1; }
 	test -s $@

@@ -407,3 +407,63 @@ registers at 0 and takes both clock gates as clock enables, and the equivalence
 checker was not run. ``default_100`` (survivor 101 of the default draw of 1.1)
 was also run once with the new scripts and was again proved only under the pass
 rules (192 s).
+
+Release 2.0
+-----------
+
+The squarers of release 2.0 split each square at its bytes (specification,
+"Release 2.0"), so the correlator's ``operand_re`` and ``operand_im`` are
+replaced by ``byte_squares_re``, ``byte_cross_re`` and their ``_im`` twins.
+Every patch of the survivors still applies to these sources, those of the
+detector and of ``power_base`` with a line offset, so none was refreshed.
+
+``make mutant-proofs`` was run on commit 488a03d, which holds the squarers'
+change, with the survivor of the default draw (101 in signoff-08 and
+signoff-10, patch ``default_100``) beside the three survivors of release 1.1
+that the target takes by default:
+
+.. code-block:: sh
+
+   make -k mutant-proofs THREADS=4 \
+       MUTANTS="none default_100 release11_seed2_26 release11_seed2_98 release11_seed2_109"
+
+Each entry was synthesized at medium effort and checked with both resets held
+for the first 8 cycles, within the 1,200 s budget.
+
+=============  ==============  ==============================  ======
+entry          netlist cells   verdict                         time
+=============  ==============  ==============================  ======
+none           54,554          equivalent, exit 0              48 s
+default 100    54,458          no answer, exit 2               984 s
+seed 2 26      54,410          no answer, exit 2               989 s
+seed 2 98      54,505          no answer, exit 2               971 s
+seed 2 109     54,579          no answer, exit 2               988 s
+=============  ==============  ==============================  ======
+
+The four mutants end as the survivors of 1.0.1 did. The equivalence checker
+used up its budget in the search for a relation between the registers of the
+two netlists and found none, so it gave no answer either way.
+
+Before the twiddle copies of the lanes and the registered dividend of the
+divider were dropped from the plan (review items S1 and S2), the same five
+entries gave the same verdicts on sources with all three changes: the control
+in 43 s, the four mutants with exit 2 after 940 s to 973 s.
+
+The invariants of mutant 100 (``tests/mutants/default_100.sv`` and
+``.differs``) named ``operand_re``, so its induction stopped at elaboration on
+these sources. They now name ``byte_squares_re`` and ``byte_cross_re`` in its
+place (``byte_products_at_square``). With them the miter is built, 188
+registers paired and 4 left to the invariants, and the base case passes, but
+the step fails after 4 s at ``u_detector.result_center_q[0]``
+(``make mutant-induction MUTANTS=default_100`` on 488a03d). So mutant 100 has
+no induction proof on the sources of 2.0, and why the step now fails in the
+detector was not found.
+
+The lock-step simulation of mutant 100 ran again on 488a03d
+(``make mutant-lockstep MUTANTS="none default_100"``): over the twelve bench
+runs, 5,626,770 core cycles, ``run_re[0]`` differed in 5,158,755 cycles and no
+output differed in any cycle; the unchanged entry ``none`` differed nowhere.
+The situations that the argument above names were reached: a pass one cycle
+after the previous one, 11 cycles from ``pass_on`` to the first accumulate,
+and two core resets with a pass on and another queued. The miters and the
+other inductions were not run again.

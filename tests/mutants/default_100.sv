@@ -26,8 +26,9 @@ module mutant_invariants #(
                               || gold.u_correlator.g_lane[0].u_lane.run_re == gate.u_correlator.g_lane[0].u_lane.run_re);
 
   always_comb
-    operand_re_at_square: assert (!gold.u_correlator.operand_valid && gold.u_correlator.operand_lane == '0
-                                  || gold.u_correlator.operand_re == gate.u_correlator.operand_re);
+    byte_products_at_square: assert (!gold.u_correlator.operand_valid && gold.u_correlator.operand_lane == '0
+                                     || gold.u_correlator.byte_squares_re == gate.u_correlator.byte_squares_re
+                                        && gold.u_correlator.byte_cross_re == gate.u_correlator.byte_cross_re);
 
   always_comb
     square_re_at_sum: assert (!gold.u_correlator.sum_valid && gold.u_correlator.sum_lane == '0
