@@ -36,11 +36,11 @@ hold buffers                         5,299                   6,420
 hold buffers on the 208 bank inputs  1,565                   1,610
 core_clk register skew, SS / FF      27.4 / 26.2 (own)       18.9 / 12.3 (own),
                                                              26.1 sign-off
-port register skew, SS               12.1 core, 9.4 fabric   19.6, worst clock
+port register skew, SS               12.1 core, 9.4 fabric   8.9 core, 18.5 fabric
 clock-pin slew at TT                 35.0                    23.6
 SRAM clock pins from the register    -1.3 to +26.6           -1.7 to +42.3
 mean, SS
-static IR drop, worst rail           0.85%                   1.09%
+static IR drop, VDD / VSS            0.85% / 0.81%           0.89% / 1.09%
 wire length                          526,106 um              526,209 um
 DRC judged markers                   0 in 81 windows         0 in 81 windows
 coverage, lines / branches           1,060 / 474 of 475      1,077 / 474 of 475
@@ -67,10 +67,11 @@ across the die; the next are the correlator's lane products (``cos_q`` to
 squarers, which failed at placement in the trial, are not among the worst
 paths. The worst hold at FF, +9.8 ps against the 8 ps uncertainty, is the scan
 input of ``u_status_sync.core_value_q[51]`` from its neighbour on the chain.
-The core_clk port registers lie within 19.6 ps of the sign-off's
-mean arrival (limit 5% of the period, or 30 ps), and the mean at SS is
-377.0 ps, 38.6 ps later than in release 1.3 (``doc/integration.rst``,
-"Release 2.0 against release 1.3").
+The core_clk port registers lie within 8.9 ps of the sign-off's mean arrival
+at SS (limit 5% of 869 ps, 43.5 ps), and the fabric_clk ones within 18.5 ps
+(limit 125 ps). The core_clk mean arrival at SS is 377.0 ps, 38.6 ps later
+than in release 1.3 (``doc/integration.rst``, "Release 2.0 against release
+1.3").
 
 The register skew fell from 27.4 to 18.9 ps at SS by the project's measure
 after the tree cells that lie inside a unit region joined its group
