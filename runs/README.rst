@@ -41,6 +41,9 @@ release     c7fe1b2   --release, fail(8)  +33.2     0           +10.2       n/a 
 release     f56d059   whole, --release    +33.2     0           +10.2       n/a         0      39,839 (5)   53,140
 trial-med   91dd080   routed, hold ECO    +23.8     0           +10.3 (3)   none (4)    0      22,880       53,953
 trial-high  91dd080   routed, hold ECO    +18.5     0           +10.0 (3)   none (4)    0      22,747       52,036
+skew-2.0    f6d9563   routed, hold ECO    +18.1     0           +10.3 (3)   none (4)    0      n/a          52,036
+signoff-11  488a03d   whole sign-off      +28.1     0           +9.8        n/a         0      39,839 (5)   52,327
+eco-trial2  488a03d   metal-only ECO      +28.0     0           +9.8        n/a         n/a    39,839 (5)   n/a
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -56,7 +59,10 @@ its drc in its own draw of 81 windows. (8) The release run on c7fe1b2 ended
 SIGNOFF FAIL on the faults check, from an empty list of the spares in use
 (``release-1.3.rst``). (9) trial-med and trial-high are the release 1.3 RTL at 869 ps, with
 the medium and the high build of synthesis (``trial-2.0.rst``); slack is the
-flow's own after routing.
+flow's own after routing. skew-2.0 is the high build laid out again with the
+tree cells kept in the unit regions (``skew-2.0.rst``). eco-trial2 is the trial
+metal-only change on signoff-11's layout, with the sign-off's figures on the
+variant and no DRC run (``eco-trial-2.0.rst``).
 
 Records
 -------
@@ -128,11 +134,18 @@ Records
 * ``trial-2.0.rst``: the release 1.3 RTL synthesized and laid out at 869 ps,
   the failing endpoints at placement by unit and stage, and the two builds of
   synthesis.
+* ``skew-2.0.rst``: the cause of the core_clk skew, by experiments at the
+  clock tree stage, and the tree cells kept in the unit regions.
+* ``signoff-11.rst``: the whole run of record of release 2.0, SIGNOFF PASS,
+  with release 1.3's figures beside it (``signoff-11-report.txt``,
+  ``signoff.csv``).
+* ``eco-trial-2.0.rst``: the trial metal-only change on release 2.0's routed
+  layout, the stage's shape comparison and its damaged case.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
   markers.
 
-The picture of the routed layout of signoff-10 is ``layout.png``, with the clock gates, the spare islands, the spares in use and the nets of the metal-only change marked, and the
+The picture of the routed layout of signoff-11 is ``layout.png``, with the clock gates and the spare islands marked, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.
