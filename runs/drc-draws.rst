@@ -238,3 +238,31 @@ row 3) and beside the detector (column 2, row 31, and column 4, rows 35 and
 36). Three of the nets have no wire, since they lost
 their last load to the change (the old read-data inverters' outputs and island
 00's low tie net).
+
+Release 2.0
+-----------
+
+Release 2.0 is laid out again on every layer, so only draws on its layout
+count. The three seeded draws ran on the build of commit 488a03d, whose final
+DEF the run of record signoff-11 checked and the release run built again byte
+for byte, each with ``-j 2`` beside signoff-11 and the release run:
+
+.. code-block:: sh
+
+   signoff run signoff/quemado_ce.toml --only drc --seed N -j 2 --out <folder>
+   make drc-coverage DRC_RUNS="<signoff-11 folder> <seed 1> <seed 2> <seed 3>"
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-11      none    81       81    81       0       38,223  in run
+seed1           1       81       47    128      0       38,867  58 min
+seed2           2       81       20    148      0       36,817  56 min
+seed3           3       81       12    160      0       38,674  58 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+No draw found a marker in a judged rule. The four draws checked 160 of the 405
+windows. The 245 windows never checked hold a median of 2 signal wire shapes,
+against 3,256 in those checked; most lie over the four banks and in the north
+and south ends, where the draw, which favours windows with many wires, seldom
+lands.
