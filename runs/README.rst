@@ -44,6 +44,7 @@ trial-high  91dd080   routed, hold ECO    +18.5     0           +10.0 (3)   none
 skew-2.0    f6d9563   routed, hold ECO    +18.1     0           +10.3 (3)   none (4)    0      n/a          52,036
 signoff-11  488a03d   whole sign-off      +28.1     0           +9.8        n/a         0      39,839 (5)   52,327
 eco-trial2  488a03d   metal-only ECO      +28.0     0           +9.8        n/a         n/a    39,839 (5)   n/a
+release     756294a   whole, --release    +28.1     0           +9.8        n/a         0      39,839 (5)   52,327
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -141,6 +142,9 @@ Records
   ``signoff.csv``).
 * ``eco-trial-2.0.rst``: the trial metal-only change on release 2.0's routed
   layout, the stage's shape comparison and its damaged case.
+* ``release-2.0.rst``: the release run of 2.0 on 756294a, SIGNOFF PASS
+  (``release-2.0-report.txt``), with the same final DEF as signoff-11.
+* ``drc-draws.rst``, "Release 2.0": four DRC draws on release 2.0's layout.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
