@@ -729,8 +729,11 @@ together, and only the squarers' change is kept:
   the lane, now also forms h^2, l^2 and h x l, and registers h^2 and l^2 side
   by side as one word 65,536h^2 + l^2 (l^2 < 65,536) with h x l (16 bits
   signed). The square stage adds 512 (h x l) to that word. The squares keep
-  their cycle. At placement both stages have about +40 ps, against -23.0 ps
-  for the whole square in the trial, and the starting utilization is 54.36%.
+  their cycle. The whole square failed at -23.0 ps at placement in the trial.
+  With all three changes both stages placed at about +40 ps, and with this
+  change alone the square stage placed at -7.9 ps and the routed block had
+  +24.0 ps by the flow's extraction (+28.1 ps at sign-off, run signoff-11).
+  The starting utilization is 54.36%.
 * **Lane products** (not kept). One twiddle register for each multiplier
   took the lane products from -22.4 to +13.6 ps at placement, but alone it
   started at 54.63%, outside the outline's tolerance. After routing, the
