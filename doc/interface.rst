@@ -97,9 +97,13 @@ applied when carrier 0 of the next symbol of ch is accepted, at edge t0. Then:
 * if an offset is due, offset_valid is 1 for one cycle, after an edge between
   t0 + 1 and t0 + 8, with offset_channel = ch and offset_value = 16s;
 * the engine must apply the offset from the third symbol of ch whose carrier 0
-  it delivers after the strobe, and not before. The block switches the channel
-  to its new epoch at the acceptance of that carrier 0, and stores that
-  symbol's pilots under it.
+  it delivers after the strobe, and not before, by moving its window 16s
+  samples later. The block switches the channel to its new epoch at the
+  acceptance of that carrier 0, and stores that symbol's pilots under it.
+
+The block turns the pilots of the old window to the new one about carrier
+2808, so the engine's FFT must deliver carrier 2808 at DC, as the carrier
+arrangement of mode 3 places it.
 
 No offset is sent for a channel until all four phases have been written since
 its last reset or switch, and until a pass after that has given a valid result.
@@ -225,8 +229,11 @@ second or third core edge after the pin falls and leaves it at the second or
 third edge after it rises. In test mode the synchronizer is bypassed, and the
 reset takes effect at the first edge. From the edge at which the core enters reset,
 fft_ready, eq_req_ready, eq_est_valid and offset_valid are 0. The reset clears
-every pipeline and all per-channel state; estimates of requests accepted before
-it are never given. After the reset, the core sweeps every bank word to zero in
+every pipeline and the per-channel state, and estimates of requests accepted
+before it are never given. It keeps an offset whose strobe the engine has
+seen, that is, offset_valid was 1 at an edge before the core entered reset:
+PENDING stays 1, and the channel switches at the third carrier 0 of the
+channel accepted after the strobe, counting those accepted before the reset. After the reset, the core sweeps every bank word to zero in
 2,048 cycles, and fft_ready and eq_req_ready rise in the cycle after the sweep
 ends. The core's configuration returns to the reset values and is copied from
 the registers again within the crossing time above.
@@ -241,7 +248,10 @@ registers' values, which are the reset values until software writes them. The
 status registers read zero until the second copy after the release. A transfer whose address phase is in the first cycle
 after the reset is served normally.
 
-Neither reset touches the other domain's logic. At power-up both resets must
-be asserted together, because the holding register of the configuration copy
-has no reset and holds no valid value until the first copy after a fabric
-reset.
+Neither reset alone touches the other domain's logic. A core reset during
+which the core also sees ahb_hresetn low clears a kept offset as well, and the
+engine must then drop any offset that it has not yet applied. At
+power-up both resets must be asserted together, because the holding register
+of the configuration copy has no reset and holds no valid value until the
+first copy after a fabric reset, and because a kept offset has no value before
+such a reset.

@@ -109,12 +109,20 @@ c           10     window center in half bins, signed
 mask        4      phases whose symbol has completed since reset or switch
 peak        36     largest bin power of the last valid pass, unsigned
 peak_valid  1      peak holds a valid pass
-pending     1      an offset has been sent and its switch has not happened
+pending     1      an offset has been decided and its switch has not happened
+sent        1      the pending offset's strobe has left the block
+count       2      carriers 0 of the channel accepted since the offset was decided
+s           9      the pending offset in units of 16 samples, signed
 ==========  =====  ==================================================
 
-All are zero after a core reset. For a word of epoch e that the interpolator
-reads on behalf of a reference epoch R, the shift since the word's epoch is
+A core reset keeps sent, count and s, sets pending to sent, and clears the
+rest (see "Reset"). For a word of epoch e that the interpolator reads on
+behalf of a reference epoch R, the shift since the word's epoch is
 s(e) = (A[R] - A[e]) mod 512.
+
+Phases are referred to carrier 2808, which the FFT engine delivers at DC. Pilot
+m has the index u = (m + 88) mod 512, which is m - 936 modulo 512, since
+936 = 2808 / 3.
 
 Pilot extractor
 ---------------
@@ -236,7 +244,10 @@ accepts that carrier 0, the channel switches:
 
 The carriers of that symbol are stored under the new epoch. A window moved s x
 16 samples later moves every path 3s half bins earlier, which is why c moves by
--3s and an old word needs a turn of +3ms table steps to match a new one.
+-3s. By the shift theorem of the DFT it also turns carrier k by (k - 2808) x s
+table steps, so an old word of pilot m needs a turn of 3(m - 936)s = 3us steps
+to match a new one. A turn of 3ms alone, which refers the phase to carrier 0,
+leaves an error of 248s steps in every old word.
 
 Because the mask is cleared, no pass has a result until all four phases have
 been written again in the new epoch, so offsets of one channel are at least six
@@ -266,10 +277,10 @@ latest the first request of the next symbol.
 Derotation
 ~~~~~~~~~~
 
-A pilot word (I, Q, e) read for source pilot m in a run with center c and
+A pilot word (I, Q, e) read for source pilot m, with index u, in a run with center c and
 reference epoch R is turned by
 
-    a = (m x (c + 3 x s(e))) mod 512
+    a = (u x (c + 3 x s(e))) mod 512
 
 so D = (sat(rnd(I C - Q S, 11), 18), sat(rnd(I S + Q C, 11), 18)). The
 positions A[] are the channel's at the time of the read, so a word written
@@ -283,10 +294,10 @@ The eighteen coefficients h[r][j] (16-bit, value / 2^14) come from the
 registers. For the window D(q - 2) to D(q + 3):
 
     F    = sat(rnd(sum over j of h[r][j] x D(q - 2 + j), 14), 18)    (I and Q)
-    rho  = (q x c + floor((2 x r x c + 3) / 6)) mod 512
+    rho  = ((q + 88) x c + floor((2 x r x c + 3) / 6)) mod 512
     est  = sat(rnd(F turned by -rho, 13), 16)
 
-where rho is k x c / 3 rounded half up, mod 512, and "turned by -rho" is the
+where rho is (k - 2808) x c / 3 rounded half up, mod 512, and "turned by -rho" is the
 rotation by -rho above before rounding. The shift of 13 takes out the table's
 2^11 and the factor of four of the stored pilots.
 
@@ -366,6 +377,24 @@ handshake outputs are also gated after their flip-flops by it. In test mode the
 synchronizer is bypassed. After reset the core writes every bank word to zero
 (2,048 cycles, all banks at once) and only then raises fft_ready and
 eq_req_ready.
+
+The FFT engine is not reset with the core, so a core reset keeps the switch of
+an offset whose strobe has left the block. sent is set at the edge at which
+offset_valid is 1 at the port, so a strobe that the reset gates off sets
+nothing. In the first cycle of a reset the detector still counts a carrier 0
+that was accepted but has not yet reached it (up to three edges before the
+reset). For each channel with sent = 1, count is then advanced, or, if the
+carrier 0 is the third, the switch counts as done and sent is cleared, because
+the sweep removes every word of the old window. pending then takes the value
+of sent, and s and count stand. The channel switches at the third carrier 0
+as without the reset, with E, A[] and c counted from zero.
+
+A reset of both domains together clears sent, pending, count and s too. The
+fabric side registers ahb_hresetn, and the core takes it through a two-flop
+synchronizer in ``config_sync``. A core reset clears them in every cycle in
+which the synchronized bus reset is 1. This sets them at power-up, where the
+core reset is released only after fabric_clk has run two cycles with
+ahb_hresetn low.
 
 ``ahb_hresetn`` is synchronous to ``fabric_clk`` and is applied synchronously.
 
