@@ -345,10 +345,14 @@ scan_in, scan_out (shift)     3.0 ns               7.0 ns
 ============================  ===================  ==============
 
 ``core_rst_n`` may be asserted and released at any time, on its own, because
-the block synchronizes both edges in the core domain. ``ahb_hresetn`` must be
-released synchronously to ``fabric_clk``, as AHB-Lite requires, and resets only
-the fabric domain. Neither reset touches the other domain, but at power-up both
-must be asserted together (``interface.rst``, "Resets").
+the block synchronizes both edges in the core domain, but it must be low across
+at least two rising edges of a running ``core_clk``. A core reset keeps an
+offset whose strobe the FFT engine has seen, since the engine is not reset with
+the block. ``ahb_hresetn`` must be released synchronously to ``fabric_clk``, as
+AHB-Lite requires, and resets only the fabric domain. At power-up both must be
+asserted together, ``core_clk`` runs while ``core_rst_n`` is low, and
+``core_rst_n`` is released only after ``fabric_clk`` has run two cycles with
+``ahb_hresetn`` low (``interface.rst``, "Resets").
 
 Test
 ----

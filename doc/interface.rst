@@ -81,7 +81,8 @@ allowed. A symbol of one channel may follow a symbol of any channel.
   that skips a carrier gives wrong pilot values for the rest of that segment
   only.
 * Accepting carrier 5616 of a channel marks that phase as written for the
-  channel and queues a correlator pass of the channel, unless one is queued.
+  channel and queues a correlator pass of the channel, unless a pass of the
+  channel is waiting (a running pass does not count).
 * fft_ready can fall at any edge while the extractor's queue could overflow. Under the
   traffic of the FFT engine (at most one pilot in twelve carriers) it stays
   high outside reset.
@@ -121,8 +122,10 @@ Estimate requests
 -----------------
 
 A request is accepted at an edge where eq_req_valid and eq_req_ready are both
-1. eq_est_valid is 1 exactly 16 cycles later, with the estimate of that
-request, for every accepted request.
+1. For a request accepted at edge t, eq_est_valid is 1 at edge t + 17 (it
+changes after edge t + 16), with the estimate of that request, for every
+accepted request. The latency of 16 cycles in these documents is counted so,
+from the acceptance edge to the edge after which the strobe is 1.
 
 * Within a symbol, requests of one channel must have ascending carriers
   (equal carriers are allowed). With q = k div 3, a request is a jump when its
@@ -178,18 +181,19 @@ offset   name         type  reset         fields
 0x08     DETECT       RW    0x0100_201A   [7:0] THRESHOLD (fraction of the previous
                                           peak, /256), [15:8] PRE_SPAN (bins),
                                           [23:16] TARGET (signed bins),
-                                          [27:24] TOLERANCE (bins)
+                                          [27:24] TOLERANCE (bins); [31:28] read 0
 0x10     COEF0        RW    see below     [15:0] h(2n), [31:16] h(2n+1), n = 0
 ...      ...          ...   ...           ...
 0x30     COEF8        RW    see below     n = 8
 0x40     CH0_STATUS   RO    0             [9:0] CENTER, [13:12] EPOCH, [19:16] MASK,
-                                          [20] PENDING, [31:24] PASSES
+                                          [20] PENDING, [31:24] PASSES; other bits
+                                          read 0
 0x44     CH1_STATUS   RO    0             as CH0_STATUS
 0x48     CH2_STATUS   RO    0             as CH0_STATUS
 0x4C     CH3_STATUS   RO    0             as CH0_STATUS
 0x50     CORE_STATUS  RO    0             [0] BUSY (a pass runs or is queued),
                                           [1] RUNNING (the core is out of reset and
-                                          its sweep is over)
+                                          its sweep is over); other bits read 0
 =======  ===========  ====  ============  ==========================================
 
 Coefficient h(6r + j) is tap j (window position q - 2 + j) of FIR phase r, in
@@ -226,17 +230,22 @@ Resets
 Core reset. ``core_rst_n`` is asynchronous at the pin and is synchronized in
 the core domain, for assertion and release alike: the core enters reset at the
 second or third core edge after the pin falls and leaves it at the second or
-third edge after it rises. In test mode the synchronizer is bypassed, and the
-reset takes effect at the first edge. From the edge at which the core enters reset,
-fft_ready, eq_req_ready, eq_est_valid and offset_valid are 0. The reset clears
-every pipeline and the per-channel state, and estimates of requests accepted
-before it are never given. It keeps an offset whose strobe the engine has
-seen, that is, offset_valid was 1 at an edge before the core entered reset:
-PENDING stays 1, and the channel switches at the third carrier 0 of the
-channel accepted after the strobe, counting those accepted before the reset. After the reset, the core sweeps every bank word to zero in
-2,048 cycles, and fft_ready and eq_req_ready rise in the cycle after the sweep
-ends. The core's configuration returns to the reset values and is copied from
-the registers again within the crossing time above.
+third edge after it rises. core_rst_n must be low across at least two rising
+edges of a running core_clk. At power-up core_clk runs while core_rst_n is
+low, and the outputs are unknown until the core has entered reset. In test
+mode the synchronizer is bypassed, and the reset takes effect at the first
+edge. From the edge at which the core enters reset, fft_ready, eq_req_ready,
+eq_est_valid and offset_valid are 0. The reset clears every pipeline and the
+per-channel state, and estimates of requests accepted before it are never
+given. After the reset, the core sweeps every bank word to zero in 2,048
+cycles, and fft_ready and eq_req_ready rise in the cycle after the sweep ends.
+The core's configuration returns to the reset values and is copied from the
+registers again within the crossing time above.
+
+A core reset keeps an offset whose strobe the engine has seen, that is, whose
+offset_valid was 1 at an edge before the core entered reset. Its PENDING stays
+1, and the channel switches at the third carrier 0 of the channel accepted
+after the strobe, counting those accepted before the reset.
 
 Fabric reset. ``ahb_hresetn`` is the bus reset, released synchronously to
 fabric_clk, and applied synchronously. At the first fabric edge at which it is
@@ -245,13 +254,15 @@ ahb_hresp is OKAY. No copy to the core is made during the reset, so the core
 keeps running with the configuration it last received. After the reset the
 copies resume about eight fabric cycles after the release and carry the
 registers' values, which are the reset values until software writes them. The
-status registers read zero until the second copy after the release. A transfer whose address phase is in the first cycle
-after the reset is served normally.
+status registers read zero until the second copy after the release. A
+transfer whose address phase is in the first cycle after the reset is served
+normally.
 
 Neither reset alone touches the other domain's logic. A core reset during
 which the core also sees ahb_hresetn low clears a kept offset as well, and the
-engine must then drop any offset that it has not yet applied. At
-power-up both resets must be asserted together, because the holding register
-of the configuration copy has no reset and holds no valid value until the
-first copy after a fabric reset, and because a kept offset has no value before
+engine must then drop any offset that it has not yet applied. At power-up
+both resets must be asserted together, and core_rst_n is released only after
+fabric_clk has run two cycles with ahb_hresetn low. The holding
+register of the configuration copy has no reset and holds no valid value until
+the first copy after a fabric reset, and a kept offset has no value before
 such a reset.

@@ -187,9 +187,17 @@ widens each bin's response to about one bin, so that a path between two bins
 loses about 3 dB instead of falling into the nulls of a full-length coherent
 sum.
 
-Passes are queued in the order of their requests; a channel that is already
-queued is not queued again. One pass takes ceil(256/L) x 1,873 cycles plus the
-cycles in which the pilot's bank is taken by a unit of higher priority.
+Passes are queued in the order of their requests. A request is dropped while a
+pass of the channel is waiting, and a running pass does not count, so a carrier
+5616 during the channel's own pass queues another. One pass takes
+N = ceil(256/L) x 1,873 cycles plus the cycles in which the pilot's bank is
+taken by a unit of higher priority. When carrier 5616 is accepted at edge t
+with the correlator idle, the core's BUSY is 1 from edge t + 3, the detector
+takes the pass start (THRESHOLD, mask and epoch) at edge t + 5, and without
+stalls the pass ends at edge t + N + 23. At that edge the detector stores
+peak, the result and PASSES of a valid pass, and BUSY falls unless another
+pass waits.
+The registers show BUSY and PASSES after the status crossing.
 
 Echo detector
 -------------
@@ -198,8 +206,11 @@ At the start of a pass the detector computes the threshold
 
     T = floor(peak x THRESHOLD / 256)
 
-of the channel, from its own previous peak. For every bin of the pass it marks
-map bit d when P(d) > T, and it keeps the largest P(d) of the pass.
+of the channel, from its own previous peak, with THRESHOLD as it is at the
+pass start. For every bin of the pass it marks map bit d when P(d) > T, and it
+keeps the largest P(d) of the pass. PRE_SPAN is applied to each group of L bins
+as it is marked, so a write of DETECT during a pass can split the pass between
+the old and the new span: change PRE_SPAN while CORE_STATUS.BUSY is 0.
 
 Delays are known only modulo the alias span. The detector cuts the circle of
 bins at the programmable PRE_SPAN: bin d has the signed position
@@ -491,8 +502,12 @@ The correlator is stalled only where its bank is taken. The interpolator reads
 at most one pilot per three carriers plus six per jump, about 8,000 reads per
 channel symbol, and the extractor makes 3,752 accesses per channel symbol, so
 stalls cost about 1% of a symbol per channel and L = 2 keeps about 10% in
-hand. The testbench measures four passes started together under full request
-traffic (FIGURE refresh_cycles), and the limit is 1,104,468.
+hand. The limit of 1,104,468 cycles holds for the equalizer's traffic, at most
+5,617 requests per channel symbol, jumps included. The testbench measures four
+passes started together under such traffic (FIGURE refresh_cycles). A stream in
+which every request is a jump is legal at the ports, but it asks for far more
+estimates than the channels have carriers and can stall the correlator past
+the limit.
 
 Latency and schedule
 ~~~~~~~~~~~~~~~~~~~~
