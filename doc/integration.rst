@@ -346,13 +346,16 @@ scan_in, scan_out (shift)     3.0 ns               7.0 ns
 
 ``core_rst_n`` may be asserted and released at any time, on its own, because
 the block synchronizes both edges in the core domain, but it must be low across
-at least two rising edges of a running ``core_clk``. A core reset keeps an
-offset whose strobe the FFT engine has seen, since the engine is not reset with
-the block. ``ahb_hresetn`` must be released synchronously to ``fabric_clk``, as
-AHB-Lite requires, and resets only the fabric domain. At power-up both must be
-asserted together, ``core_clk`` runs while ``core_rst_n`` is low, and
-``core_rst_n`` is released only after ``fabric_clk`` has run two cycles with
-``ahb_hresetn`` low (``interface.rst``, "Resets").
+at least three rising edges of a running ``core_clk``. A core reset keeps an
+offset whose strobe the FFT engine has sampled, since the engine is not reset
+with the block. ``ahb_hresetn`` must be released synchronously to
+``fabric_clk``, as AHB-Lite requires, and resets only the fabric domain. A
+reset of both, with ``ahb_hresetn`` low at four fabric edges in a row while
+``core_rst_n`` is low, also clears a kept offset, so the top must then have the
+engine drop the offsets that it has not applied, and must not overlap the two
+resets by less than that (``interface.rst``, "Resets"). At power-up both are
+asserted together with both clocks running, and ``core_rst_n`` is released
+only after ``fabric_clk`` has run four cycles with ``ahb_hresetn`` low.
 
 Test
 ----

@@ -12,7 +12,7 @@ Clocks and modes
 ==============  ===========  ======================================  ==============
 clock           port         functional                              scan shift
 ==============  ===========  ======================================  ==============
-core            core_clk     869 ps (1.15 GHz) in release 2.0,       10 ns
+core            core_clk     869 ps (1.15 GHz) from release 2.0,     10 ns
                              941 ps (1.0625 GHz) up to release 1.3
 fabric          fabric_clk   2.5 ns (400 MHz), asynchronous to core  10 ns
 ==============  ===========  ======================================  ==============
@@ -20,10 +20,12 @@ fabric          fabric_clk   2.5 ns (400 MHz), asynchronous to core  10 ns
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry
 the tester clock in phase. In functional mode both are 0.
 
-Release 2.0 and release 1.3 have the same function, ports and latency, and
-both read ID as 0x5143_02LL, so the speed grade cannot be told from the
-registers. A release 2.0 block may also be run at any core_clk period up to
-941 ps.
+Releases 1.3, 2.0 and 2.1 have the same ports and latency. Release 2.1 turns
+old pilots about carrier 2808 and keeps an offset through a core reset (see
+"Timing offsets" and "Resets"), and reads ID as 0x5143_03LL. Releases 1.3 and
+2.0 have the same function and both read 0x5143_02LL, so their speed grades
+cannot be told from the registers. A block of release 2.0 or 2.1 may also be
+run at any core_clk period up to 941 ps.
 
 Ports
 -----
@@ -99,12 +101,15 @@ applied when carrier 0 of the next symbol of ch is accepted, at edge t0. Then:
   t0 + 1 and t0 + 8, with offset_channel = ch and offset_value = 16s;
 * the engine must apply the offset from the third symbol of ch whose carrier 0
   it delivers after the strobe, and not before, by moving its window 16s
-  samples later. The block switches the channel to its new epoch at the
-  acceptance of that carrier 0, and stores that symbol's pilots under it.
+  samples later. It counts every carrier 0 of ch that it delivers, one that
+  starts a symbol again after a core reset included, as the block counts them.
+  The block switches the channel to its new epoch at the acceptance of that
+  carrier 0, and stores that symbol's pilots under it.
 
-The block turns the pilots of the old window to the new one about carrier
-2808, so the engine's FFT must deliver carrier 2808 at DC, as the carrier
-arrangement of mode 3 places it.
+The engine's FFT must deliver carrier 2808 at DC, as the carrier arrangement of
+mode 3 places it, and must not compensate the move, so that carrier k of the
+moved window equals the old value times exp(+j 2 pi (k - 2808) 16s / 8192). The
+block turns the pilots of the old window to the new one by that factor.
 
 No offset is sent for a channel until all four phases have been written since
 its last reset or switch, and until a pass after that has given a valid result.
@@ -173,9 +178,9 @@ two-cycle ERROR response and changes nothing. Writes to read-only registers are 
 =======  ===========  ====  ============  ==========================================
 offset   name         type  reset         fields
 =======  ===========  ====  ============  ==========================================
-0x00     ID           RO    0x5143_02LL   [7:0] lanes L, [15:8] revision (0x02
-                                          from release 1.3, 0x01 before),
-                                          [31:16] 0x5143
+0x00     ID           RO    0x5143_03LL   [7:0] lanes L, [15:8] revision (0x03
+                                          from release 2.1, 0x02 in releases 1.3
+                                          and 2.0, 0x01 before), [31:16] 0x5143
 0x04     CTRL         RW    0x0000_0002   [2:0] SMOOTH_SHIFT, [3] OFFSET_HOLD
                                           (release 1.3); [31:4] read 0
 0x08     DETECT       RW    0x0100_201A   [7:0] THRESHOLD (fraction of the previous
@@ -230,22 +235,31 @@ Resets
 Core reset. ``core_rst_n`` is asynchronous at the pin and is synchronized in
 the core domain, for assertion and release alike: the core enters reset at the
 second or third core edge after the pin falls and leaves it at the second or
-third edge after it rises. core_rst_n must be low across at least two rising
-edges of a running core_clk. At power-up core_clk runs while core_rst_n is
-low, and the outputs are unknown until the core has entered reset. In test
-mode the synchronizer is bypassed, and the reset takes effect at the first
-edge. From the edge at which the core enters reset, fft_ready, eq_req_ready,
-eq_est_valid and offset_valid are 0. The reset clears every pipeline and the
-per-channel state, and estimates of requests accepted before it are never
-given. After the reset, the core sweeps every bank word to zero in 2,048
-cycles, and fft_ready and eq_req_ready rise in the cycle after the sweep ends.
-The core's configuration returns to the reset values and is copied from the
-registers again within the crossing time above.
+third edge after it rises. core_rst_n must be low across at least three rising
+edges of a running core_clk, so that one of them samples it clear of both of
+its changes. At power-up core_clk runs while core_rst_n is low, and the
+outputs are unknown until the core has entered reset, that is, for the first
+three edges of core_clk. In test mode the synchronizer is bypassed, and the
+reset takes effect at the first edge. From the edge at which the core enters
+reset, fft_ready, eq_req_ready, eq_est_valid and offset_valid are 0. The reset
+clears every pipeline and the per-channel state, and estimates of requests
+accepted before it are never given. After the reset, the core sweeps every
+bank word to zero in 2,048 cycles, and fft_ready and eq_req_ready rise in the
+cycle after the sweep ends. The core's configuration returns to the reset
+values and is copied from the registers again within the crossing time above.
 
-A core reset keeps an offset whose strobe the engine has seen, that is, whose
-offset_valid was 1 at an edge before the core entered reset. Its PENDING stays
-1, and the channel switches at the third carrier 0 of the channel accepted
-after the strobe, counting those accepted before the reset.
+Kept offset. The FFT engine is not reset with the block, so a core reset keeps
+an offset whose strobe the engine has sampled, at the edge at which the core
+enters reset or before. A strobe that the reset gates off is not kept. The
+block counts every carrier 0 of the channel accepted after the strobe, those
+accepted at or before the edge at which the core enters reset included:
+
+* while fewer than three have been accepted, PENDING stays 1 through the
+  reset, and the channel switches at the third. After that switch EPOCH reads
+  1 and CENTER reads sat(-3s, 10), since the reset has cleared both;
+* once the third has been accepted, the switch counts as done, and PENDING
+  reads 0 and EPOCH 0 after the reset, because the sweep removes every word of
+  the old window.
 
 Fabric reset. ``ahb_hresetn`` is the bus reset, released synchronously to
 fabric_clk, and applied synchronously. At the first fabric edge at which it is
@@ -258,11 +272,17 @@ status registers read zero until the second copy after the release. A
 transfer whose address phase is in the first cycle after the reset is served
 normally.
 
-Neither reset alone touches the other domain's logic. A core reset during
-which the core also sees ahb_hresetn low clears a kept offset as well, and the
-engine must then drop any offset that it has not yet applied. At power-up
-both resets must be asserted together, and core_rst_n is released only after
-fabric_clk has run two cycles with ahb_hresetn low. The holding
-register of the configuration copy has no reset and holds no valid value until
-the first copy after a fabric reset, and a kept offset has no value before
-such a reset.
+Both resets. Neither reset alone touches the other domain's logic. A core
+reset clears a kept offset too when ahb_hresetn is low at four fabric edges in
+a row while core_rst_n is low and both clocks run, and the engine must then
+drop any offset that it has not yet applied. A core reset keeps the offset
+when ahb_hresetn is high from three fabric cycles before core_rst_n falls until
+three core cycles after it rises. Between these two cases the outcome is free,
+so the top must keep its resets to one or the other. A fabric reset during the
+sweep does not count, because the core is out of reset by then.
+
+At power-up both resets must be asserted together, with both clocks running,
+and core_rst_n is released only after fabric_clk has run four cycles with
+ahb_hresetn low. The holding register of the configuration copy has no reset
+and holds no valid value until the first copy after a fabric reset, and a kept
+offset has no value before such a reset.

@@ -7,7 +7,9 @@ mode 3 channels in four pilot banks, measures each channel's delay profile, and
 answers the equalizer's requests with one interpolated channel estimate per
 cycle. It is hardened flat as one ASAP7 block, ``quemado_ce``, with four
 ``fakeram7_2048x39`` memories, in two speed grades: 1.15 GHz (869 ps) from
-release 2.0, and 1.0625 GHz (941 ps) up to release 1.3.
+release 2.0, and 1.0625 GHz (941 ps) up to release 1.3. Release 2.1 is the
+1.15 GHz grade with the epoch turn about carrier 2808 and the offset kept
+through a core reset.
 
 The ports, registers and the rules that a neighbor can observe are given in
 ``interface.rst``. This document gives the arithmetic, the units and the
@@ -258,7 +260,7 @@ The carriers of that symbol are stored under the new epoch. A window moved s x
 -3s. By the shift theorem of the DFT it also turns carrier k by (k - 2808) x s
 table steps, so an old word of pilot m needs a turn of 3(m - 936)s = 3us steps
 to match a new one. A turn of 3ms alone, which refers the phase to carrier 0,
-leaves an error of 248s steps in every old word.
+exceeds that by 248s steps (mod 512) in every old word.
 
 Because the mask is cleared, no pass has a result until all four phases have
 been written again in the new epoch, so offsets of one channel are at least six
@@ -390,22 +392,25 @@ synchronizer is bypassed. After reset the core writes every bank word to zero
 eq_req_ready.
 
 The FFT engine is not reset with the core, so a core reset keeps the switch of
-an offset whose strobe has left the block. sent is set at the edge at which
-offset_valid is 1 at the port, so a strobe that the reset gates off sets
-nothing. In the first cycle of a reset the detector still counts a carrier 0
-that was accepted but has not yet reached it (up to three edges before the
-reset). For each channel with sent = 1, count is then advanced, or, if the
-carrier 0 is the third, the switch counts as done and sent is cleared, because
-the sweep removes every word of the old window. pending then takes the value
-of sent, and s and count stand. The channel switches at the third carrier 0
-as without the reset, with E, A[] and c counted from zero.
+an offset whose strobe has left the block. sent is set at the first edge after
+the strobe's cycle, which is also the edge at which the engine samples it, so
+a strobe in the last cycle before the reset is kept and a strobe that the
+reset gates off sets nothing. In the first cycle of a reset the detector still
+counts the carriers 0 that were accepted at or before the edge at which the
+core entered reset but had not yet reached it, which are those of the last
+three edges. For each channel with sent = 1, count is then advanced, or, if
+the carrier 0 is the third, the switch counts as done and sent is cleared,
+because the sweep removes every word of the old window. pending then takes the
+value of sent, and s and count stand. The channel switches at the third
+carrier 0 as without the reset, with E, A[] and c counted from zero.
 
 A reset of both domains together clears sent, pending, count and s too. The
 fabric side registers ahb_hresetn, and the core takes it through a two-flop
-synchronizer in ``config_sync``. A core reset clears them in every cycle in
-which the synchronized bus reset is 1. This sets them at power-up, where the
-core reset is released only after fabric_clk has run two cycles with
-ahb_hresetn low.
+synchronizer in ``config_sync``. In every cycle of a core reset in which the
+synchronized bus reset is 1 they are cleared, and the clear wins over the
+count of that cycle. This sets them at power-up, where core_rst_n is released
+only after fabric_clk has run four cycles with ahb_hresetn low, which leaves
+more than two core cycles of margin beyond the synchronizers' latency.
 
 ``ahb_hresetn`` is synchronous to ``fabric_clk`` and is applied synchronously.
 
@@ -691,7 +696,7 @@ revision cheap to change: the eight revision bits would each be driven by a
 tie cell of their own, kept apart by a keep attribute, placed beside the
 read multiplexer of ID and left out of logic optimization, so that a later
 metal-only release changes a bit by moving one wire from the low tie to the
-high one. Release 1.3 does not build this.
+high one. Releases 1.3 to 2.1 do not build this.
 
 Release 2.0
 ~~~~~~~~~~~
