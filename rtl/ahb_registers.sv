@@ -22,8 +22,8 @@ module ahb_registers #(
   input  logic [101:0] status_value
 );
 
-  // ID: 0x5143, the revision (0x02 from release 1.3) and the lane count
-  localparam logic [31:0] IDENTITY = {16'h5143, 8'h02, 8'(LANES)};
+  // ID: 0x5143, the revision (0x03 from release 2.1) and the lane count
+  localparam logic [31:0] IDENTITY = {16'h5143, 8'h03, 8'(LANES)};
 
   // reset values
   localparam logic [2:0]       SMOOTH_SHIFT_RESET = 3'd2;

@@ -9,7 +9,8 @@ module config_sync #(
   input  logic             core_clk,
   input  logic             core_rst,
   input  logic             scan_en,
-  output logic [WIDTH-1:0] core_value
+  output logic [WIDTH-1:0] core_value,
+  output logic             core_bus_reset
 );
 
   // A fabric reset can pull back a request that the core has not yet taken.
@@ -49,6 +50,19 @@ module config_sync #(
     .clk (fabric_clk),
     .d   (req_seen),
     .q   (ack_sync)
+  );
+
+  // the bus reset as the core sees it, so that a reset of both domains can clear what a core reset keeps
+  logic bus_reset_q;
+
+  always_ff @(posedge fabric_clk) begin
+    bus_reset_q <= fabric_rst;
+  end
+
+  sync_cell u_bus_reset_sync (
+    .clk (core_clk),
+    .d   (bus_reset_q),
+    .q   (core_bus_reset)
   );
 
   // core side

@@ -10,7 +10,10 @@ module echo_detector #(
   input  logic [7:0]          target,
   input  logic [3:0]          tolerance,
   input  logic                offset_hold,
+  input  logic                bus_reset,
 
+  input  logic                carrier0_valid,
+  input  logic [1:0]          carrier0_channel,
   input  logic                sym_start_valid,
   input  logic [1:0]          sym_start_channel,
   input  logic                sym_end_valid,
@@ -65,6 +68,7 @@ module echo_detector #(
   logic [35:0]       peak_q [4];
   logic [3:0]        peak_valid_q;
   logic [3:0]        pending_q;
+  logic [3:0]        sent_q;
   logic [7:0]        passes_q [4];
   logic signed [8:0] shift_q [4];
   logic [1:0]        start_count_q [4];
@@ -328,6 +332,38 @@ module echo_detector #(
   assign start_offset = offset_due_q[start_channel] && !offset_hold;
   assign pending_set = start_apply && start_offset ? 4'b0001 << start_channel : 4'b0000;
 
+  // offsets that have left the block
+  // the engine is not reset with the core, so a core reset keeps a sent offset and still counts
+  // the carriers 0 that were accepted before it but had not reached the detector; a third one
+  // completes the switch, since the sweep removes every word of the old window
+  logic [3:0] flight_start;
+  logic [3:0] sent_kept;
+
+  always_comb begin
+    flight_start = '0;
+    if (carrier0_valid)
+      flight_start[carrier0_channel] = 1'b1;
+    if (sym_start_valid)
+      flight_start[sym_start_channel] = 1'b1;
+    if (event_start_valid)
+      flight_start[event_start_channel] = 1'b1;
+    for (int ch = 0; ch < 4; ch++)
+      sent_kept[ch] = sent_q[ch] && !bus_reset && !(flight_start[ch] && start_count_q[ch] == 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= sent_kept;
+    end else begin
+      for (int ch = 0; ch < 4; ch++) begin
+        if (offset_valid_q && offset_channel_q == 2'(ch))
+          sent_q[ch] <= 1'b1;
+        else if (start_switch && start_channel == 2'(ch))
+          sent_q[ch] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge state_clk) begin
     if (rst) begin
       for (int ch = 0; ch < 4; ch++) begin
@@ -336,12 +372,15 @@ module echo_detector #(
         mask_q[ch] <= '0;
         peak_q[ch] <= '0;
         passes_q[ch] <= '0;
-        start_count_q[ch] <= '0;
+        if (!sent_kept[ch])
+          start_count_q[ch] <= '0;
+        else if (flight_start[ch])
+          start_count_q[ch] <= start_count_q[ch] + 2'd1;
         for (int e = 0; e < 4; e++)
           position_q[ch][e] <= '0;
       end
       peak_valid_q <= '0;
-      pending_q <= '0;
+      pending_q <= sent_kept;
       result_valid_q <= '0;
     end else begin
       // offset switch

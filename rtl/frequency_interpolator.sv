@@ -209,7 +209,7 @@ module frequency_interpolator (
     stage_delayed[1] <= request_delayed;
     stage_channel[1] <= request_channel;
     stage_new_pilot <= request_new_pilot;
-    stage_q <= request_q[8:0];
+    stage_q <= request_q[8:0] + 9'd88;
     stage_positions <= epoch_pos[36 * request_channel +: 36];
     stage_r[1] <= request_r;
     stage_base[1] <= request_base;
@@ -253,6 +253,7 @@ module frequency_interpolator (
   end
 
   // rerotation angle
+  // phases count from carrier 2808, the engine's DC, so stage_q holds q + 88 = q - 936 mod 512
   logic [8:0]  center_product;
   logic [9:0]  center_offset;
   logic [8:0]  stage2_center_product;
@@ -417,7 +418,9 @@ module frequency_interpolator (
     for (int i = 0; i < 3; i++) begin
       lane_source[1][i] <= slot_source[i][8:0];
     end
-    lane_source[2] <= lane_source[1];
+    for (int i = 0; i < 3; i++) begin
+      lane_source[2][i] <= lane_source[1][i] + 9'd88;
+    end
     for (int n = 2; n <= 5; n++) begin
       lane_entry[n] <= lane_entry[n - 1];
       lane_ring[n] <= lane_ring[n - 1];
@@ -434,6 +437,8 @@ module frequency_interpolator (
   end
 
   // derotation angles, one per possible word epoch
+  // lane_source[2] holds u = m + 88, so that a word of an older epoch turns about carrier 2808;
+  // 88 is a multiple of four, so its low bits still name the bank
   always_ff @(posedge pipeline_clk) begin
     for (int i = 0; i < 3; i++) begin
       lane_bank[i] <= lane_source[2][i][1:0];

@@ -16,6 +16,8 @@ module pilot_extractor (
   input  logic [7:0]   epoch,
   input  logic [3:0]   switch_due,
 
+  output logic         carrier0_valid,
+  output logic [1:0]   carrier0_channel,
   output logic         sym_start_valid,
   output logic [1:0]   sym_start_channel,
   output logic         sym_end_valid,
@@ -85,6 +87,8 @@ module pilot_extractor (
 
   assign in_start = in_valid & (in_carrier == 13'd0);
   assign in_end = in_valid & (in_carrier == 13'd5616);
+  assign carrier0_valid = in_start;
+  assign carrier0_channel = in_channel;
 
   always_ff @(posedge pipeline_clk) begin
     if (rst) begin

@@ -78,6 +78,7 @@ module quemado_ce #(
   // configuration and status
   logic [319:0] config_fabric;
   logic [319:0] config_core;
+  logic         bus_reset_core;
   logic [101:0] status_core;
   logic [101:0] status_fabric;
 
@@ -105,13 +106,14 @@ module quemado_ce #(
     .WIDTH       (320),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_sync (
-    .fabric_clk   (fabric_clk),
-    .fabric_rst   (~ahb_hresetn),
-    .fabric_value (config_fabric),
-    .core_clk     (core_clk),
-    .core_rst     (rst),
-    .scan_en      (scan_en),
-    .core_value   (config_core)
+    .fabric_clk     (fabric_clk),
+    .fabric_rst     (~ahb_hresetn),
+    .fabric_value   (config_fabric),
+    .core_clk       (core_clk),
+    .core_rst       (rst),
+    .scan_en        (scan_en),
+    .core_value     (config_core),
+    .core_bus_reset (bus_reset_core)
   );
 
   status_sync #(
@@ -144,6 +146,8 @@ module quemado_ce #(
 
   // pilot extractor
   logic        fft_ready_q;
+  logic        carrier0_valid;
+  logic [1:0]  carrier0_channel;
   logic        sym_start_valid;
   logic [1:0]  sym_start_channel;
   logic        sym_end_valid;
@@ -173,6 +177,8 @@ module quemado_ce #(
     .smooth_shift      (config_core[2:0]),
     .epoch             (epoch),
     .switch_due        (switch_due),
+    .carrier0_valid    (carrier0_valid),
+    .carrier0_channel  (carrier0_channel),
     .sym_start_valid   (sym_start_valid),
     .sym_start_channel (sym_start_channel),
     .sym_end_valid     (sym_end_valid),
@@ -235,6 +241,9 @@ module quemado_ce #(
     .target            (config_core[26:19]),
     .tolerance         (config_core[30:27]),
     .offset_hold       (config_core[319]),
+    .bus_reset         (bus_reset_core),
+    .carrier0_valid    (carrier0_valid),
+    .carrier0_channel  (carrier0_channel),
     .sym_start_valid   (sym_start_valid),
     .sym_start_channel (sym_start_channel),
     .sym_end_valid     (sym_end_valid),

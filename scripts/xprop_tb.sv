@@ -178,7 +178,7 @@ module xprop_tb;
   end
 
   // the lane count in the identity register is a parameter of the build
-  localparam logic [31:0] IDENTITY = 32'h5143_0200;
+  localparam logic [31:0] IDENTITY = 32'h5143_0300;
   localparam logic [31:0] IDENTITY_MASK = 32'hFFFF_FF00;
 
   // bus reads, each started at a falling fabric edge and ended at the next

@@ -60,6 +60,11 @@ from = ["u_config_sync.req", "u_config_sync.req_seen", "u_status_sync.req", "u_s
 reason = "request and acknowledge toggles of the configuration and status copies"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.bus_reset_q"]
+reason = "the registered bus reset, taken into the core through two flip-flops, lets a reset of both domains clear the offset that a core reset keeps"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.hold", "u_status_sync.hold"]
 reason = "the holding registers stand still while their copy's request toggle is outstanding, and the receiving side loads them only when the synchronized toggle changes"
@@ -112,13 +117,21 @@ built = "$build/views/quemado_ce_shift.sdc"
 committed = "views/quemado_ce_shift_ff.sdc"
 built = "$build/views/quemado_ce_shift_ff.sdc"
 
-# faults of release 1.3's function, each a patch of the RTL that the bench must catch
+# faults of the function, each a patch of the RTL that the bench must catch
 [[fault]]
 patch = "tests/faults/offset_hold_dropped.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/revision_restored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/epoch_turn_from_carrier0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_forgets_offset.patch"
 fails = "bench"
 
 # faults of this design; each damages the copy's routed database and final netlist, and its own check must catch it

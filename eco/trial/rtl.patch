@@ -17,7 +17,7 @@
    always_ff @(posedge clk) begin
 --- a/rtl/config_sync.sv
 +++ b/rtl/config_sync.sv
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
    logic [WIDTH-1:0] hold;
    logic             req;
    logic             ack_sync;
@@ -25,7 +25,7 @@
    logic [2:0]       settle_count;
    logic             copy_start;
  
-@@ -48,9 +49,14 @@
+@@ -49,9 +50,14 @@
    sync_cell u_ack_sync (
      .clk (fabric_clk),
      .d   (req_seen),
@@ -38,6 +38,6 @@
 +    ack_sync <= ack_sync_stage;
 +  end
 +
-   // core side
-   sync_cell u_req_sync (
-     .clk (core_clk),
+   // the bus reset as the core sees it, so that a reset of both domains can clear what a core reset keeps
+   logic bus_reset_q;
+ 
