@@ -104,7 +104,7 @@ ci-flow: equiv equiv-placed early check-floorplan check-floorplan-cases check-sp
 
 # input stamps
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL) $(SDC_FUNC) $(REGISTER_NAMES) $(SYNTH_SCRIPT) tools/tools.mk,$(PARAMETERS) $(SS_LIBERTY) $(MACRO_LIBERTY) $(KIT_LEF) $(KIT_RC) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+	$(call stamp,design.json $(RTL) $(SDC_FUNC) $(REGISTER_NAMES) $(SYNTH_SCRIPT) tools/tools.mk,$(PARAMETERS) $(SS_LIBERTY) $(MACRO_LIBERTY) $(KIT_LEF) $(KIT_RC) $(SYNTH_EFFORT) $(SYNTH_SEEDS) $(SYNTH_VERSION))
 
 $(BUILD)/equiv/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(RTL_COPY) $(SYNTH_NETLIST) $(EQUIV_SCRIPT) tools/tools.mk,$(PARAMETERS) $(EQUIV_VERSION))

@@ -1,4 +1,4 @@
-set options [dict merge [dict create parameters {} effort medium arrays words registers {}] [dict create {*}$argv]]
+set options [dict merge [dict create parameters {} effort medium seed 0 arrays words registers {}] [dict create {*}$argv]]
 set out [dict get $options out]
 set top [dict get $options top]
 file mkdir $out
@@ -46,7 +46,9 @@ read_sdc -read_dir [dict get $options sdc_dir] [dict get $options sdc]
 # better (FLOW-047). The pick flipped between releases 1.2 and 1.3 on a 0.2% rating, for 5% more
 # cells, and at 869 ps the medium build placed 12 ps worse and over the outline's area. A dump
 # leaves the further build out (FLOW-043), so the netlist is always the high-effort build.
-synthesize -effort [dict get $options effort] -stages $out/stages -dump map=$out/mapped_registers.tsv
+# The seed draws the order in which gates are met; tools.mk builds several and keeps one.
+synthesize -effort [dict get $options effort] -seed [dict get $options seed] -stages $out/stages \
+    -dump map=$out/mapped_registers.tsv
 
 # reports
 report_results > $out/results.txt

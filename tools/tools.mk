@@ -10,6 +10,11 @@ EQUIV_VERSION = $(shell $(SYNTH) --version; $(EQUIV) --version)
 
 SYNTH_EFFORT ?= high
 
+# Any change of the sources draws the cells anew, and the draws of one text spread by about 2% of
+# logic area, more than the outline's utilization leaves, so the sources are built from every
+# seed below and the build with the least area (FLOW-040) is kept.
+SYNTH_SEEDS ?= 0 1 2 3 4 5 6 7
+
 # gate-level simulation of a top from a file list, with plusargs from a second list
 simulate = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) -f $(3)
 
@@ -17,15 +22,29 @@ simulate = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) -f $(3)
 EQUIV_BUDGET ?= 3600
 
 # synthesis
+define synth_build
+$(SYNTH) $(SYNTH_SCRIPT) out $(1) top $(TOP) threads $(THREADS) effort $(SYNTH_EFFORT) seed $(2) \
+    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
+    parameters "$(PARAMETERS)" files "$(RTL_COPY)" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
+    arrays bits registers $(REGISTER_NAMES) \
+    > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+endef
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(@D)/rtl
+	rm -rf $@ $(@D)/rtl $(@D)/seeds $(@D)/seeds.txt
 	mkdir -p $(@D)/rtl
 	cp $(RTL) $(@D)/rtl/
-	$(SYNTH) $(SYNTH_SCRIPT) out $(@D) top $(TOP) threads $(THREADS) effort $(SYNTH_EFFORT) \
-	    libs "$(SS_LIBERTY)" macro_libs "$(MACRO_LIBERTY)" lefs "$(KIT_LEF)" rc $(KIT_RC) \
-	    parameters "$(PARAMETERS)" files "$(RTL_COPY)" sdc $(SDC_FUNC) sdc_dir /opt/signoff \
-	    arrays bits registers $(REGISTER_NAMES) \
-	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	for seed in $(SYNTH_SEEDS); do \
+	    mkdir -p $(@D)/seeds/$$seed; \
+	    $(call synth_build,$(@D)/seeds/$$seed,$$seed); \
+	    sed -n 's/^Note: \[FLOW-040\] \([0-9]*\) cells.* area \([0-9.]*\);.*/'"$$seed"' \2 \1/p' \
+	        $(@D)/seeds/$$seed/synth.log >> $(@D)/seeds.txt; \
+	done
+	test $$(wc -l < $(@D)/seeds.txt) -eq $(words $(SYNTH_SEEDS)) || { echo "a build gave no area"; cat $(@D)/seeds.txt; exit 1; }
+	best=$$(sort -s -n -k2,2 $(@D)/seeds.txt | head -n 1 | cut -d' ' -f1); \
+	    cp -r $(@D)/seeds/$$best/. $(@D)/ && echo $$best > $(@D)/seed.txt && \
+	    echo "synthesis keeps seed $$best of these (seed, area, cells):" && cat $(@D)/seeds.txt
+	rm -rf $(@D)/seeds
 	grep -E '^(ERROR|Warning: \[SDC|Note: \[(FLOW-04|PROOF))' $(@D)/synth.log || true
 	! grep -E '^Warning: \[SEQ-014\]' $(@D)/synth.log || { echo "$(REGISTER_NAMES) is out of date: make register-names"; rm -f $@; exit 1; }
 	test -s $@
