@@ -9,6 +9,9 @@ package ce_model_pkg;
   localparam int RUNS = 8;
   localparam int RUN_LENGTH = 234;
 
+  // pilot 936 (carrier 2808) is at DC in the FFT engine, and 88 = -936 mod 512
+  localparam int DC_TURN = 88;
+
   // quarter-wave table, round(2047 cos(2 pi i / 512))
   localparam int QUARTER[128] = '{
     2047, 2047, 2046, 2046, 2045, 2043, 2041, 2039, 2037, 2035, 2032, 2028, 2025, 2021, 2017, 2012,
@@ -138,6 +141,11 @@ package ce_model_pkg;
     return g[0];
   endfunction
 
+  // phase index of pilot m, counted from carrier 2808
+  function automatic int pilot_index(int m);
+    return (m + DC_TURN) & 511;
+  endfunction
+
   function automatic int pilot_source(int position);
     if (position < 0)
       return -position;
@@ -193,7 +201,7 @@ package ce_model_pkg;
     bit       pending[CHANNELS];
     int       passes[CHANNELS];
 
-    // offset in flight
+    // offset decided and not yet switched: s and the carriers 0 since the decision
     int       offset_shift[CHANNELS];
     int       symbols_since_offset[CHANNELS];
 
@@ -347,6 +355,28 @@ package ce_model_pkg;
       jumped = 0;
       for (int p = 0; p < PILOTS + 5; p++)
         window_run[p] = -1;
+    endfunction
+
+    // A core reset keeps the offset of each channel whose strobe left the block (sent) with its count of
+    // carriers 0, and clears the rest. Apply every carrier accepted before the reset first, because the
+    // detector still counts a carrier 0 in flight.
+    function void core_reset(bit [CHANNELS-1:0] sent);
+      bit kept[CHANNELS];
+      int shift[CHANNELS];
+      int count[CHANNELS];
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        kept[ch] = sent[ch] && pending[ch];
+        shift[ch] = offset_shift[ch];
+        count[ch] = symbols_since_offset[ch];
+      end
+      reset();
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (kept[ch]) begin
+          pending[ch] = 1;
+          offset_shift[ch] = shift[ch];
+          symbols_since_offset[ch] = count[ch];
+        end
+      end
     endfunction
 
     // shift since the word's epoch, seen from reference epoch
@@ -556,7 +586,7 @@ package ce_model_pkg;
         window_im[p + 2] = 0;
       end else begin
         word_shift = epoch_shift(run_channel, run_epoch, word_epoch[run_channel][m]);
-        angle = (m * (run_center + 3 * word_shift)) & 511;
+        angle = (pilot_index(m) * (run_center + 3 * word_shift)) & 511;
         rotate(longint'(word_re[run_channel][m]), longint'(word_im[run_channel][m]), angle, x, y);
         window_re[p + 2] = int'(sat(rnd(x, 11), 18));
         window_im[p + 2] = int'(sat(rnd(y, 11), 18));
@@ -635,8 +665,8 @@ package ce_model_pkg;
       fir_re = sat(rnd(sum_re, 14), 18);
       fir_im = sat(rnd(sum_im, 14), 18);
 
-      // rerotation by k c / 3
-      rho = int'((longint'(q) * run_center + floor_div(2 * r * run_center + 3, 6)) & 511);
+      // rerotation by (k - 2808) c / 3
+      rho = int'((longint'(q + DC_TURN) * run_center + floor_div(2 * r * run_center + 3, 6)) & 511);
       rotate_back(fir_re, fir_im, rho, x, y);
       est_re = 16'(sat(rnd(x, 13), 16));
       est_im = 16'(sat(rnd(y, 13), 16));

@@ -5,6 +5,9 @@ GATING_GATES := 11
 # before the new gates, with the function changes made since then
 GATING_RELEASE := 334ec97
 GATING_FUNCTION_CHANGES := 00a91bc
+# a function change whose context lines differ too much from the release's is kept as a patch
+# against the release with the commits above, merged by hand
+GATING_FUNCTION_PATCHES := tests/gating/function-2.1.patch
 
 GATING_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram7_2048x39.v
 GATING_MONITORS := tests/gating/release_lockstep.sv tests/gating/bank_monitor.sv tests/gating/gate_duty.sv
@@ -45,7 +48,7 @@ $(GATING_DIR)/broken/%/rtl.f: tests/gating/broken/%.patch $(RTL)
 
 # the reference's sources are the current ones taken back by a committed patch, so that a
 # checkout without history can build them; make gating-release-patch writes the patch again
-GATING_RELEASE_PATCH := tests/gating/release-1.0.1-function-1.3.patch
+GATING_RELEASE_PATCH := tests/gating/release-1.0.1-function-2.1.patch
 
 $(GATING_DIR)/release/quemado_ce.sv: $(GATING_RELEASE_PATCH) $(RTL) scripts/mutant_copy.py
 	rm -rf $(@D)
@@ -63,6 +66,7 @@ gating-release-patch:
 	export GIT_INDEX_FILE=$(abspath $(GATING_DIR)/release.index); \
 	    git read-tree $(GATING_RELEASE); \
 	    for commit in $(GATING_FUNCTION_CHANGES); do git diff $$commit^ $$commit -- rtl | git apply --cached --3way; done; \
+	    for patch in $(GATING_FUNCTION_PATCHES); do git apply --cached $$patch; done; \
 	    git write-tree > $(GATING_DIR)/release.tree
 	git diff -R $$(cat $(GATING_DIR)/release.tree) -- rtl > $(GATING_RELEASE_PATCH)
 	test -s $(GATING_RELEASE_PATCH)

@@ -4,7 +4,7 @@ module quemado_ce_tb;
   import ce_model_pkg::*;
 
   localparam int LATENCY = 16;
-  localparam bit [23:0] IDENTITY = 24'h514302;
+  localparam bit [23:0] IDENTITY = 24'h514303;
   localparam int PILOT_HIDDEN = 5;
   localparam int PILOT_SEEN = 32;
   localparam int CENTER_SEEN = 8;
@@ -17,6 +17,7 @@ module quemado_ce_tb;
   localparam int STATUS_LAG = 64;
   localparam int MAX_PRINTED = 40;
   localparam real PI = 3.14159265358979323846;
+  localparam int DC_CARRIER = 2808;
 
   localparam int EVENT_CARRIER = 0;
   localparam int EVENT_CONFIG = 1;
@@ -163,7 +164,7 @@ module quemado_ce_tb;
 
   function automatic void fail(string text);
     failures++;
-    if (failures <= MAX_PRINTED)
+    if (failures <= MAX_PRINTED || verbose)
       $display("[%0d] FAIL %s", cycle, text);
     else if (failures == MAX_PRINTED + 1)
       $display("[%0d] further failures are counted only", cycle);
@@ -196,6 +197,7 @@ module quemado_ce_tb;
     int k;
     logic [15:0] re;
     logic [15:0] im;
+    int window;
     bit [31:0] ctrl;
     bit [31:0] detect;
     bit [287:0] coef;
@@ -221,6 +223,15 @@ module quemado_ce_tb;
   strobe_t strobes[$];
   longint model_time = 0;
   longint last_event_time = 0;
+
+  // engine window of each epoch of a channel, in units of 16 samples
+  int epoch_window[4][4];
+
+  // core reset: pin fall, first edge in reset, and the synchronizer delay between them
+  longint reset_fall = 0;
+  longint reset_entry = -1;
+  int reset_delay = 3;
+  int sync_delay = 2;
 
   bit [31:0] shadow_ctrl = CTRL_RESET;
   bit [31:0] shadow_detect = DETECT_RESET;
@@ -384,6 +395,11 @@ module quemado_ce_tb;
         return;
       end
     end
+    // a core reset gates off a strobe that is not out before the core enters reset
+    if (reset_fall >= 0 && t0 + STROBE_LATEST >= reset_fall + reset_delay - 1) begin
+      note($sformatf("the reset cuts off the offset strobe of channel %0d due after edge %0d", ch, t0));
+      return;
+    end
     fail($sformatf("no offset strobe of channel %0d after edges %0d to %0d, expected value %0d",
                    ch, t0 + 1, t0 + STROBE_LATEST, $signed(value)));
   endfunction
@@ -432,6 +448,8 @@ module quemado_ce_tb;
       head_words_moved = 1;
     if (model.offset_sent)
       match_offset(e.t, model.offset_channel, model.offset_value);
+    if (model.switched)
+      epoch_window[e.ch][model.get_epoch(e.ch)] = e.window;
     if (model.switched && watched && e.t > pass_start_hi) begin
       switches_in_pass++;
       note($sformatf("channel %0d switches epoch inside its own pass", e.ch));
@@ -449,9 +467,11 @@ module quemado_ce_tb;
     events.push_back(e);
   endfunction
 
-  function automatic void push_carrier(longint t, int ch, int phase, int k, logic [15:0] re, logic [15:0] im);
+  function automatic void push_carrier(longint t, int ch, int phase, int k, logic [15:0] re, logic [15:0] im,
+                                      int window);
     event_t e;
     e.kind = EVENT_CARRIER;
+    e.window = window;
     e.t = t;
     e.t_lo = (k == 0) ? t + 1 : t + PILOT_HIDDEN;
     e.t_hi = (k == 0 && phase != 0) ? t + CENTER_SEEN : t + PILOT_SEEN;
@@ -527,6 +547,72 @@ module quemado_ce_tb;
         target.fetch(q - 2 + j);
   endfunction
 
+  // accuracy against the known channel, by whether the six pilots of an estimate hold one epoch or two
+  localparam int SINGLE_EPOCH = 0;
+  localparam int MIXED_EPOCHS = 1;
+  localparam real FULL_SCALE = 32768.0;
+
+  typedef struct {
+    longint count;
+    longint over;
+    real squares;
+    real largest;
+  } error_t;
+
+  int accuracy_channel = -1;
+  error_t accuracy[2];
+  longint accuracy_incomplete = 0;
+
+  function automatic void clear_accuracy(int ch);
+    accuracy_channel = ch;
+    accuracy_incomplete = 0;
+    for (int c = 0; c < 2; c++)
+      accuracy[c] = '{0, 0, 0.0, 0.0};
+  endfunction
+
+  function automatic real error_rms(error_t e);
+    return (e.count > 0) ? $sqrt(e.squares / e.count) : 0.0;
+  endfunction
+
+  // The estimate refers to the engine window of its run's reference epoch, whatever the epochs of its words.
+  // Windows with a mirrored position are left out, because the mirror does not continue the phase slope.
+  function automatic void account_estimate(int ch, int k, logic signed [15:0] seen_re, logic signed [15:0] seen_im);
+    int q;
+    int m;
+    int other;
+    int group;
+    real want_re;
+    real want_im;
+    real error;
+    q = k / 3;
+    if (q < 2 || q + 3 > PILOTS - 1)
+      return;
+    other = 0;
+    for (int p = q - 2; p <= q + 3; p++) begin
+      m = pilot_source(p);
+      if (!model.word_valid[ch][m]) begin
+        accuracy_incomplete++;
+        return;
+      end
+      if (model.word_epoch[ch][m] != model.run_epoch)
+        other++;
+    end
+    group = (other == 0) ? SINGLE_EPOCH : MIXED_EPOCHS;
+    channel_value(ch, k, epoch_window[ch][model.run_epoch], want_re, want_im);
+    error = $sqrt((real'(seen_re) - want_re) ** 2 + (real'(seen_im) - want_im) ** 2);
+    accuracy[group].count++;
+    accuracy[group].squares += error * error;
+    if (error > accuracy[group].largest)
+      accuracy[group].largest = error;
+    if (error > 0.01 * FULL_SCALE)
+      accuracy[group].over++;
+  endfunction
+
+  function automatic string accuracy_text(error_t e);
+    return $sformatf("%0d estimates, rms %.4f%% and largest %.4f%% of full scale, %0d beyond 1%%", e.count,
+                     100.0 * error_rms(e) / FULL_SCALE, 100.0 * e.largest / FULL_SCALE, e.over);
+  endfunction
+
   // estimate against the model. An event inside its visibility window may or may not be seen, and a
   // pilot that an earlier request of the run fetched inside that window may hold either word.
   function automatic void judge_estimate(request_t rq, bit seen, logic [15:0] seen_re, logic [15:0] seen_im);
@@ -560,6 +646,8 @@ module quemado_ce_tb;
     model.request(rq.ch, rq.k, want_re, want_im);
     if (!seen)
       return;
+    if (rq.ch == accuracy_channel)
+      account_estimate(rq.ch, rq.k, seen_re, seen_im);
     if (seen_re === want_re && seen_im === want_im) begin
       if (relevant)
         estimates_window++;
@@ -646,6 +734,7 @@ module quemado_ce_tb;
   int engine_count[4];
   int engine_value[4];
   int engine_applied = 0;
+  longint strobe_time[4];
 
   function automatic void build_prbs();
     bit [10:0] g;
@@ -670,23 +759,26 @@ module quemado_ce_tb;
     path_count[ch]++;
   endfunction
 
-  function automatic void build_response(int ch);
+  // carrier k of channel ch for an engine window moved by 16 window samples. The engine's FFT has carrier
+  // 2808 at DC, so the move turns carrier k by (k - 2808) x 16 window / 8192 of a turn.
+  function automatic void channel_value(int ch, int k, int window, output real re, output real im);
     real samples;
     real angle;
-    real re;
-    real im;
-    for (int k = 0; k < CARRIERS; k++) begin
-      re = 0.0;
-      im = 0.0;
-      for (int p = 0; p < path_count[ch]; p++) begin
-        samples = path_bin[ch][p] * 32.0 / 3.0 - 16.0 * window_shift[ch];
-        angle = 2.0 * PI * (path_turn[ch][p] - k * samples / 8192.0);
-        re += path_gain[ch][p] * $cos(angle);
-        im += path_gain[ch][p] * $sin(angle);
-      end
-      response_re[ch][k] = re * channel_scale[ch];
-      response_im[ch][k] = im * channel_scale[ch];
+    re = 0.0;
+    im = 0.0;
+    for (int p = 0; p < path_count[ch]; p++) begin
+      samples = path_bin[ch][p] * 32.0 / 3.0;
+      angle = 2.0 * PI * (path_turn[ch][p] - (k * samples - (k - DC_CARRIER) * 16.0 * window) / 8192.0);
+      re += path_gain[ch][p] * $cos(angle);
+      im += path_gain[ch][p] * $sin(angle);
     end
+    re = re * channel_scale[ch];
+    im = im * channel_scale[ch];
+  endfunction
+
+  function automatic void build_response(int ch);
+    for (int k = 0; k < CARRIERS; k++)
+      channel_value(ch, k, window_shift[ch], response_re[ch][k], response_im[ch][k]);
   endfunction
 
   // about a quarter of the input range at the strongest carrier, less by level_db
@@ -805,7 +897,7 @@ module quemado_ce_tb;
     longint x;
     int unsigned h;
     bit imaginary;
-    angle = ((k / 3) * model.get_center(ch)) & 511;
+    angle = (pilot_index(k / 3) * model.get_center(ch)) & 511;
     c = cos512(angle);
     s = sin512(angle);
     h = mix_hash(ch * 8192 + k, 4242, 0);
@@ -881,6 +973,10 @@ module quemado_ce_tb;
   logic [15:0] symbol_im[CARRIERS];
   bit symbol_stored[4];
   longint symbol_end_time[4];
+  int symbol_window = 0;
+  int symbol_step = 0;
+  longint zero_time[4];
+  int zero_count[4];
 
   function automatic void engine_strobe(int ch, bit [13:0] value);
     engine_pending[ch] = 1;
@@ -903,16 +999,20 @@ module quemado_ce_tb;
     symbol_serial++;
 
     // the engine applies an offset from the third symbol whose carrier 0 follows the strobe
+    symbol_step = 0;
     if (engine_pending[ch]) begin
       engine_count[ch]++;
+      symbol_step = 1;
       if (engine_count[ch] == 3) begin
         window_shift[ch] += engine_value[ch];
         engine_pending[ch] = 0;
         engine_applied++;
+        symbol_step = 2;
         build_response(ch);
         note($sformatf("engine moves the window of channel %0d by %0d samples", ch, 16 * engine_value[ch]));
       end
     end
+    symbol_window = window_shift[ch];
 
     for (int k = 0; k <= symbol_now.last; k++) begin
       if (k % 12 == 3 * symbol_now.phase) begin
@@ -1000,8 +1100,12 @@ module quemado_ce_tb;
     fft_im = symbol_im[k];
     carrier_offered = 1;
     if (fft_ready === 1'b1) begin
-      push_carrier(n + 1, symbol_now.ch, symbol_now.phase, k, symbol_re[k], symbol_im[k]);
+      push_carrier(n + 1, symbol_now.ch, symbol_now.phase, k, symbol_re[k], symbol_im[k], symbol_window);
       carriers_accepted++;
+      if (k == 0) begin
+        zero_time[symbol_now.ch] = n + 1;
+        zero_count[symbol_now.ch]++;
+      end
       if (k % 12 == 3 * symbol_now.phase)
         access_total += 2;
       if (first_carrier_after_reset < 0)
@@ -1035,6 +1139,7 @@ module quemado_ce_tb;
   int order_wait = -1;
 
   bit eq_busy = 0;
+  int eq_gap = 0;
   int eq_ch = 3;
   int eq_k = 0;
   int eq_lag = 40;
@@ -1128,7 +1233,7 @@ module quemado_ce_tb;
         order_now = order_queue.pop_front();
         order_wait = -1;
         offered_from_equalizer = 0;
-      end else if (eq_enabled && equalizer_pick(n)) begin
+      end else if (eq_enabled && !(eq_gap > 0 && int'($urandom_range(99)) < eq_gap) && equalizer_pick(n)) begin
         offered_from_equalizer = 1;
       end else begin
         eq_req_valid = 1'b0;
@@ -1154,19 +1259,57 @@ module quemado_ce_tb;
 
   // core reset sequencing
 
-  longint reset_fall = 0;
   longint reset_rise = -1;
-  int reset_delay = 3;
   bit drop_on_reset = 0;
   longint ready_rise = -1;
   bit core_running = 0;
   bit in_reset = 0;
+  bit both_resets = 0;
+
+  // undo the engine's count for a symbol that a reset drops before its carrier 0 is delivered
+  function automatic void undo_engine_step(int ch);
+    if (symbol_step == 2) begin
+      window_shift[ch] -= engine_value[ch];
+      engine_pending[ch] = 1;
+      engine_applied--;
+      build_response(ch);
+      note($sformatf("engine keeps the window of channel %0d, whose symbol was not delivered", ch));
+    end
+    if (symbol_step > 0)
+      engine_count[ch]--;
+    symbol_step = 0;
+  endfunction
 
   function automatic void reset_point(longint n);
+    bit [3:0] sent;
+    event_t e;
     requests.delete();
-    events.delete();
+
+    // every carrier accepted before the reset reaches the model, so that a carrier 0 in flight still counts
+    while (events.size() > 0) begin
+      e = events.pop_front();
+      apply_plain(model, e);
+      if (e.kind == EVENT_CARRIER && model.offset_sent)
+        match_offset(e.t, model.offset_channel, model.offset_value);
+    end
     strobes.delete();
-    model.reset();
+
+    // the engine is not reset, and keeps every offset whose strobe it saw
+    if (symbol_active && carrier_next == 0 && drop_on_reset)
+      undo_engine_step(symbol_now.ch);
+    if (symbol_active && carrier_next > 0 && !drop_on_reset && symbol_step > 0)
+      fail($sformatf("bench: the symbol of channel %0d restarts after the reset while its offset is counted", symbol_now.ch));
+    for (int ch = 0; ch < 4; ch++) begin
+      sent[ch] = engine_pending[ch];
+      if (engine_pending[ch] && (!model.get_pending(ch) || model.offset_shift[ch] != engine_value[ch]
+                                 || model.symbols_since_offset[ch] != engine_count[ch]))
+        fail($sformatf("bench: the engine holds offset %0d of channel %0d after %0d symbols, the model %0d after %0d (pending %0d)",
+                       engine_value[ch], ch, engine_count[ch], model.offset_shift[ch],
+                       model.symbols_since_offset[ch], model.get_pending(ch)));
+    end
+    model.core_reset(sent);
+    for (int ch = 0; ch < 4; ch++)
+      epoch_window[ch][0] = window_shift[ch];
     tracker_clear();
     model_time = n;
     tracker_time = n;
@@ -1176,10 +1319,9 @@ module quemado_ce_tb;
     jump_older = -100;
     eq_busy = 0;
     sweep_queue.delete();
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++)
       symbol_stored[ch] = 0;
-      engine_pending[ch] = 0;
-    end
+    both_resets = 0;
     if (symbol_active) begin
       carrier_next = 0;
       carrier_offered = 0;
@@ -1191,11 +1333,24 @@ module quemado_ce_tb;
   endfunction
 
   function automatic void check_reset(longint n);
+    if (reset_fall >= 0 && reset_entry < 0 && n > reset_fall && fft_ready === 1'b0) begin
+      reset_entry = n;
+      if (reset_delay == 3 && core_running)
+        sync_delay = int'(n - reset_fall);
+    end
     if (reset_fall >= 0 && n == reset_fall + reset_delay)
       reset_point(n);
     if (!in_reset)
       return;
+    if (ahb_hresetn === 1'b0)
+      both_resets = 1;
     if (reset_rise > reset_fall && n > reset_rise && (fft_ready === 1'b1 || eq_req_ready === 1'b1)) begin
+      // a core reset that sees the bus reset clears a kept offset, and the engine drops its own
+      if (both_resets) begin
+        model.reset();
+        for (int ch = 0; ch < 4; ch++)
+          engine_pending[ch] = 0;
+      end
       if (fft_ready !== 1'b1 || eq_req_ready !== 1'b1)
         fail($sformatf("fft_ready %b and eq_req_ready %b do not rise together", fft_ready, eq_req_ready));
       if (n < reset_rise + 2 + SWEEP_CYCLES - 1 || n > reset_rise + 3 + SWEEP_CYCLES + 2)
@@ -1238,6 +1393,7 @@ module quemado_ce_tb;
       s.ch = offset_channel;
       s.value = offset_value;
       strobes.push_back(s);
+      strobe_time[offset_channel] = n;
       engine_strobe(offset_channel, offset_value);
       note($sformatf("offset strobe: channel %0d, %0d samples", offset_channel, $signed(offset_value)));
     end else if (offset_valid !== 1'b0) begin
@@ -1572,6 +1728,7 @@ module quemado_ce_tb;
     core_rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     reset_fall = 0;
+    reset_entry = -1;
     reset_rise = -1;
     repeat (6) @(negedge fabric_clk);
     ahb_hresetn = 1'b1;
@@ -1597,6 +1754,7 @@ module quemado_ce_tb;
     #0.29;
     core_rst_n = 1'b0;
     reset_fall = cycle;
+    reset_entry = -1;
     reset_rise = -1;
     if (hold > 0)
       wait_cycles(hold);
@@ -2098,7 +2256,10 @@ module quemado_ce_tb;
     if (model.get_epoch(2) != 1)
       fail($sformatf("bench: channel 2 is in epoch %0d", model.get_epoch(2)));
 
-    // channel 2 refilled in its new epoch gives a result on target after one that was off target
+    // channel 2 refilled in its new epoch gives a result on target after one that was off target. The pre-echoes
+    // straddle the threshold by a hair, and after the move rounding decides which of them is marked, so the
+    // target takes in the earliest echo at either of them or at the main path (bins -5, 0 and 13).
+    set_register(ADDR_DETECT, detect_word(26, 20, 4, 9));
     eq_enabled = 0;
     wait_orders_done();
     stream(2, 2, KIND_STATIC);
@@ -2312,6 +2473,7 @@ module quemado_ce_tb;
     core_rst_n = 1'b0;
     reset_delay = 1;
     reset_fall = cycle;
+    reset_entry = -1;
     reset_rise = -1;
     wait_cycles(4);
     @(posedge core_clk);
@@ -3178,6 +3340,244 @@ module quemado_ce_tb;
     wait_orders_done();
   endtask
 
+  // Channels 1 to 3 after the core reset test. Each fill is queued behind the pass of another channel, so
+  // that no pass is spent on a mask that is not full: the passes dominate the run time.
+  localparam int TURN_CHANNEL = 1;
+  localparam int KEPT_CHANNEL = 2;
+  localparam int LATE_CHANNEL = 3;
+  localparam int TURN_TARGET = -18;
+  localparam int KEPT_TARGET = 40;
+  localparam int REQUEST_GAP = 10;
+  // Single-epoch estimates of these channels are within 0.045% of full scale (pilot noise and rounding). Three
+  // times that still fails a turn of old words that is one table step off (0.27%), and a turn that misses
+  // 248s steps is off by up to 23%.
+  localparam real ACCURACY_LIMIT = 0.0015 * FULL_SCALE;
+
+  int next_phase[4];
+  error_t turn_single;
+
+  task automatic send_symbol(int ch, int last = LAST_CARRIER);
+    stream(ch, next_phase[ch], KIND_STATIC, 0, 0, last);
+    next_phase[ch] = (next_phase[ch] + 1) % 4;
+  endtask
+
+  function automatic void two_paths(int ch, real first_bin, real second_bin);
+    clear_paths(ch);
+    add_path(ch, first_bin, 0.0, 0.1 * ch);
+    add_path(ch, second_bin, 0.0, 0.1 * ch + 0.45);
+    finish_profile(ch, 0.0);
+  endfunction
+
+  task automatic wait_until_result(int ch);
+    longint deadline;
+    deadline = cycle + 4 * longint'(pass_cycles);
+    while (!model.result_ready[ch] && cycle < deadline)
+      wait_cycles(1000);
+    if (!model.result_ready[ch])
+      fail($sformatf("bench: no result of channel %0d", ch));
+  endtask
+
+  // a symbol of channel ch whose carrier 0 is accepted late edges before the core enters reset
+  task automatic reset_after_carrier_zero(int ch, int late, int hold, int last = LAST_CARRIER);
+    longint fall_edge;
+    longint offer_edge;
+    longint achieved;
+    longint low;
+    wait_stream_idle();
+    @(posedge core_clk);
+    #0.05;
+    fall_edge = cycle + 4;
+    offer_edge = fall_edge + sync_delay - 1 - late;
+    while (cycle < fall_edge || cycle < offer_edge) begin
+      @(posedge core_clk);
+      #0.05;
+      if (cycle == offer_edge)
+        send_symbol(ch, last);
+      if (cycle == fall_edge) begin
+        #0.24;
+        core_rst_n = 1'b0;
+        reset_fall = cycle;
+        reset_entry = -1;
+        reset_rise = -1;
+      end
+    end
+    wait_cycles(hold);
+    @(posedge core_clk);
+    #0.41;
+    core_rst_n = 1'b1;
+    reset_rise = cycle;
+    low = reset_rise - reset_fall;
+    wait_running();
+    achieved = reset_entry - zero_time[ch];
+    if (achieved != late)
+      fail($sformatf("bench: carrier 0 of channel %0d came %0d edges before the reset, planned %0d", ch, achieved, late));
+    note($sformatf("carrier 0 of channel %0d at edge %0d, core in reset from edge %0d, pin low %0d cycles",
+                   ch, zero_time[ch], reset_entry, low));
+    wait_cycles(STATUS_LAG);
+  endtask
+
+  task automatic test_epoch_turn();
+    int applied_before;
+    int offsets_before;
+    watchdog_cycles = cycle + 9 * longint'(pass_cycles) + 300000;
+    set_coefficients(COEF_RESET);
+    set_register(ADDR_CTRL, 32'd2);
+    set_register(ADDR_DETECT, detect_word(32, 40, TURN_TARGET, 1));
+    wait_cycles(crossing_cycles);
+
+    // results: bins 0 and 36 give an offset of 12 and put the paths at -18 and 18, where channel 2 starts
+    two_paths(TURN_CHANNEL, 0.0, 36.0);
+    two_paths(KEPT_CHANNEL, -18.0, 18.0);
+    single_path(LATE_CHANNEL, 10.0, 0.0);
+    for (int ch = TURN_CHANNEL; ch <= LATE_CHANNEL; ch++) begin
+      if (model.get_mask(ch) != 0 || model.get_peak_valid(ch) || model.get_pending(ch))
+        fail($sformatf("bench: channel %0d is not fresh", ch));
+      for (int p = 0; p < 4; p++)
+        send_symbol(ch);
+    end
+
+    // one more symbol of each channel once its first pass runs queues the pass that gives its result
+    for (int ch = TURN_CHANNEL; ch <= LATE_CHANNEL; ch++) begin
+      while (!(pass_running && pass_ch == ch && model.start_full[ch]) && cycle < watchdog_cycles)
+        wait_cycles(500);
+      send_symbol(ch);
+    end
+    wait_until_result(TURN_CHANNEL);
+
+    // eight symbols back to back under the scan; the third after the strobe switches
+    eq_channels = 4'(1 << TURN_CHANNEL);
+    eq_continuous = 1;
+    eq_gap = REQUEST_GAP;
+    eq_enabled = 1;
+    clear_accuracy(TURN_CHANNEL);
+    offsets_before = offsets_expected;
+    applied_before = engine_applied;
+    for (int i = 0; i < 8; i++)
+      send_symbol(TURN_CHANNEL);
+    wait_stream_idle();
+    wait_sweeps(2);
+    eq_enabled = 0;
+    wait_orders_done();
+    eq_busy = 0;
+    eq_gap = 0;
+    accuracy_channel = -1;
+    set_register(ADDR_DETECT, detect_word(32, 40, KEPT_TARGET, 1));
+    check_status(TURN_CHANNEL);
+    if (offsets_expected != offsets_before + 1 || engine_applied != applied_before + 1 || model.get_epoch(TURN_CHANNEL) != 1)
+      fail($sformatf("bench: channel %0d sent %0d offsets, the engine applied %0d, epoch %0d", TURN_CHANNEL,
+                     offsets_expected - offsets_before, engine_applied - applied_before, model.get_epoch(TURN_CHANNEL)));
+
+    // windows of both epochs against the channel of the reference window
+    note($sformatf("one epoch: %s", accuracy_text(accuracy[SINGLE_EPOCH])));
+    note($sformatf("two epochs: %s", accuracy_text(accuracy[MIXED_EPOCHS])));
+    turn_single = accuracy[SINGLE_EPOCH];
+    if (accuracy[MIXED_EPOCHS].count < 3 * CARRIERS / 2 || accuracy[SINGLE_EPOCH].count < 3 * CARRIERS / 2 || accuracy_incomplete > 0)
+      fail($sformatf("bench: %0d estimates of one epoch, %0d of two and %0d with a missing pilot",
+                     accuracy[SINGLE_EPOCH].count, accuracy[MIXED_EPOCHS].count, accuracy_incomplete));
+    for (int group = 0; group < 2; group++)
+      if (accuracy[group].largest > ACCURACY_LIMIT)
+        fail($sformatf("estimates of channel %0d with %s are off the channel by up to %.4f%% of full scale, the limit is %.4f%%",
+                       TURN_CHANNEL, (group == SINGLE_EPOCH) ? "one epoch" : "two epochs",
+                       100.0 * accuracy[group].largest / FULL_SCALE, 100.0 * ACCURACY_LIMIT / FULL_SCALE));
+    if (error_rms(accuracy[MIXED_EPOCHS]) > 1.25 * error_rms(accuracy[SINGLE_EPOCH]) + 0.5)
+      fail($sformatf("estimates of channel %0d with two epochs are off the channel by %.4f%% rms, with one epoch %.4f%%",
+                     TURN_CHANNEL, 100.0 * error_rms(accuracy[MIXED_EPOCHS]) / FULL_SCALE,
+                     100.0 * error_rms(accuracy[SINGLE_EPOCH]) / FULL_SCALE));
+  endtask
+
+  task automatic test_kept_offset();
+    int applied_before;
+    int kept_zero;
+    longint reset_after;
+    watchdog_cycles = cycle + 3 * longint'(pass_cycles) + 300000;
+    wait_until_result(KEPT_CHANNEL);
+    wait_until_result(LATE_CHANNEL);
+    wait_until_result(TURN_CHANNEL);
+    if (model.result_center[KEPT_CHANNEL] != 0 || model.result_center[TURN_CHANNEL] != 0)
+      fail($sformatf("bench: results of channels %0d and %0d have centers %0d and %0d", KEPT_CHANNEL, TURN_CHANNEL,
+                     model.result_center[KEPT_CHANNEL], model.result_center[TURN_CHANNEL]));
+    eq_channels = 4'(1 << KEPT_CHANNEL);
+    eq_gap = REQUEST_GAP;
+    eq_enabled = 1;
+    drop_on_reset = 1;
+    applied_before = engine_applied;
+
+    // strobes of channels 3 and 2; the engine breaks off the symbol of channel 2 for carrier 0 of channel 1,
+    // and the reset that follows it by one edge cuts off the strobe of channel 1
+    send_symbol(LATE_CHANNEL, 0);
+    wait_stream_idle();
+    wait_cycles(STROBE_LATEST + 2);
+    send_symbol(KEPT_CHANNEL, 1500);
+    reset_after_carrier_zero(TURN_CHANNEL, 1, 17);
+    reset_after = reset_entry - strobe_time[KEPT_CHANNEL];
+    if (reset_after < 50 || reset_after > 3000)
+      fail($sformatf("bench: the reset comes %0d cycles after the strobe of channel %0d", reset_after, KEPT_CHANNEL));
+    if (engine_pending[TURN_CHANNEL] || model.get_pending(TURN_CHANNEL))
+      fail($sformatf("bench: an offset of channel %0d is left after the reset that cut off its strobe", TURN_CHANNEL));
+    // The hold comes after the reset, because in force before it, it would have dropped the offset of
+    // channel 1 instead of leaving it to the reset.
+    set_register(ADDR_CTRL, 32'h0000_000A);
+    for (int ch = TURN_CHANNEL; ch <= LATE_CHANNEL; ch++)
+      check_status(ch);
+
+    // resets behind carriers 0 that count towards kept offsets; the third of channel 3 is its switch
+    reset_after_carrier_zero(KEPT_CHANNEL, 1, 8);
+    check_status(KEPT_CHANNEL);
+    reset_after_carrier_zero(LATE_CHANNEL, 3, 27, 0);
+    check_status(LATE_CHANNEL);
+    reset_after_carrier_zero(LATE_CHANNEL, 2, 38, 0);
+    check_status(LATE_CHANNEL);
+    reset_after_carrier_zero(LATE_CHANNEL, 0, 1, 0);
+    check_status(LATE_CHANNEL);
+    if (!model.get_pending(KEPT_CHANNEL) || model.get_pending(LATE_CHANNEL) || engine_applied != applied_before + 1)
+      fail($sformatf("bench: pending %0d and %0d, the engine applied %0d offsets", model.get_pending(KEPT_CHANNEL),
+                     model.get_pending(LATE_CHANNEL), engine_applied - applied_before));
+
+    // the switch of channel 2 at its third symbol and its refill, with carriers 0 of channels 1 and 3 that
+    // must switch nothing
+    kept_zero = zero_count[KEPT_CHANNEL];
+    send_symbol(KEPT_CHANNEL);
+    send_symbol(KEPT_CHANNEL);
+    for (int i = 0; i < 3; i++) begin
+      send_symbol(TURN_CHANNEL, 0);
+      send_symbol(LATE_CHANNEL, 0);
+      send_symbol(KEPT_CHANNEL);
+    end
+    for (int i = 0; i < 9; i++)
+      send_symbol(KEPT_CHANNEL);
+
+    // estimates 8 to 12 symbols after the move
+    while (zero_count[KEPT_CHANNEL] < kept_zero + 10)
+      wait_cycles(16);
+    clear_accuracy(KEPT_CHANNEL);
+    wait_stream_idle();
+    wait_sweeps(1);
+    eq_enabled = 0;
+    wait_orders_done();
+    eq_busy = 0;
+    eq_gap = 0;
+    accuracy_channel = -1;
+    drop_on_reset = 0;
+    for (int ch = TURN_CHANNEL; ch <= LATE_CHANNEL; ch++)
+      check_status(ch);
+    if (model.get_epoch(KEPT_CHANNEL) != 1 || model.get_epoch(TURN_CHANNEL) != 0 || model.get_epoch(LATE_CHANNEL) != 0
+        || engine_applied != applied_before + 2)
+      fail($sformatf("bench: epochs %0d, %0d and %0d, the engine applied %0d offsets", model.get_epoch(TURN_CHANNEL),
+                     model.get_epoch(KEPT_CHANNEL), model.get_epoch(LATE_CHANNEL), engine_applied - applied_before));
+
+    // as good as the single-epoch estimates of channel 1, which had the same paths about its center and no reset
+    note($sformatf("after the refill: %s", accuracy_text(accuracy[SINGLE_EPOCH])));
+    if (accuracy[SINGLE_EPOCH].count < 4 * CARRIERS || accuracy[MIXED_EPOCHS].count > 0 || accuracy_incomplete > 0)
+      fail($sformatf("bench: %0d estimates of one epoch after the refill, %0d of two and %0d with a missing pilot",
+                     accuracy[SINGLE_EPOCH].count, accuracy[MIXED_EPOCHS].count, accuracy_incomplete));
+    if (accuracy[SINGLE_EPOCH].largest > ACCURACY_LIMIT
+        || error_rms(accuracy[SINGLE_EPOCH]) > 1.25 * error_rms(turn_single) + 0.5)
+      fail($sformatf("estimates of channel %0d after the refill are off the channel by %.4f%% rms and %.4f%% at most, without the reset %.4f%% and %.4f%%",
+                     KEPT_CHANNEL, 100.0 * error_rms(accuracy[SINGLE_EPOCH]) / FULL_SCALE,
+                     100.0 * accuracy[SINGLE_EPOCH].largest / FULL_SCALE, 100.0 * error_rms(turn_single) / FULL_SCALE,
+                     100.0 * turn_single.largest / FULL_SCALE));
+  endtask
+
   // run
 
   initial begin
@@ -3207,7 +3607,11 @@ module quemado_ce_tb;
         test_hold();
       end
       "edges": test_edges();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_epoch_turn();
+        test_kept_offset();
+      end
       "fabric_reset": test_fabric_reset();
       "registers": test_registers();
       "rounding": test_rounding();
