@@ -585,3 +585,91 @@ or test that answers it.
        period and the power bound are goals of the block's configuration, and
        the sign-off's ``goals`` check holds the run to them.
      - the sign-off's ``goals`` check
+
+Release 2.1 change review
+-------------------------
+
+The plan of release 2.1, the epoch turn about carrier 2808 and the offset kept
+through a core reset (specification, "Per-channel state", "Offset switch",
+"Derotation" and "Reset"; interface, "Timing offsets" and "Resets"), was
+reviewed from the documents alone while the testbench was written. The turn
+and the rerotation were worked through numerically: the turned old words
+matched the new window within 2e-12 for every offset, and the new rerotation
+equals (k - 2808) c / 3 rounded half up for every center and carrier. Every
+finding was in the reset and in how the documents state it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - "Both resets" was decided by the core's synchronized copy of
+       ahb_hresetn, which the engine cannot see. A core reset 0.5 ns after
+       a bus reset ended still cleared the kept offset, and pins that
+       overlapped for 2.7 ns did not.
+     - high
+     - The interface gives the clear and the keep at the pins with guard
+       bands (ahb_hresetn low at four fabric edges while core_rst_n is low,
+       or high from three fabric cycles before to three core cycles after
+       the core reset), the outcome between them free, and the engine's duty
+       in the first case.
+     - reading; the bench takes only the keep case
+   * - R2
+     - A strobe in the last cycle before the reset is sampled by the engine
+       at the edge at which the core enters reset; the interface read as
+       dropping it and the specification kept it.
+     - medium
+     - Both documents keep a strobe sampled at that edge or before.
+     - test=core_reset drives a strobe that the reset cuts off; a strobe
+       sampled at the entry edge is not driven
+   * - R3
+     - A carrier 0 accepted at the edge at which the core enters reset was
+       not clearly counted; counted one symbol late, the rest of that symbol
+       would be stored under the old epoch.
+     - medium
+     - Every carrier 0 accepted at or before that edge counts.
+     - test=core_reset (channel 3's third carrier 0 at that edge)
+   * - R4
+     - With the third carrier 0 in flight at the reset the specification
+       gave PENDING 0 and the interface PENDING 1.
+     - low
+     - The interface states both cases and the status after each.
+     - test=core_reset (CHn_STATUS after every reset)
+   * - R5
+     - A power-up that met the stated order could end the bus reset before
+       core_clk started, so the kept state was never cleared.
+     - medium
+     - The power-up order asks for both clocks running and four fabric
+       cycles with ahb_hresetn low before core_rst_n rises.
+     - ``make check-xprop`` (power-up with both resets)
+   * - R6
+     - The function changed, but the documents still gave release 1.3's
+       function and ID for the 1.15 GHz grade.
+     - medium
+     - Release 2.1 reads ID revision 0x03, and the interface lists what it
+       changes.
+     - test=registers (ID)
+   * - R7
+     - core_rst_n low across two edges can be sampled in the metastable
+       window at both, and then never reset the core.
+     - low
+     - core_rst_n must be low across three core edges.
+     - reading
+   * - R8
+     - An engine that starts a symbol cut by the reset again from carrier 0
+       counts symbols, while the block counts carriers 0.
+     - medium
+     - The interface has the engine count every carrier 0 that it delivers.
+     - reading
+   * - R9
+     - The carrier relation across a move, the status after a kept switch,
+       which of the count and the clear wins, whether a bus reset during the
+       sweep counts, and the sign of the old turn's error were not stated.
+     - low
+     - Each is stated in the interface or the specification.
+     - reading
