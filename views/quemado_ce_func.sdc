@@ -29,35 +29,35 @@ set_load 3 [all_outputs]
 # extraction, mode func)
 # mean arrival in ps:
 #   clock             ss    ss own        ff    ff own
-#   core_clk       377.0     360.1     228.0     215.0
-#   fabric_clk     204.8     201.3     126.7     123.6
+#   core_clk       313.2     304.2     199.9     191.9
+#   fabric_clk     268.8     258.5     165.5     156.6
 # this file uses the ss arrivals of the sign-off
 
 # east edge, fft engine
 set fft_inputs [get_ports {fft_valid fft_channel fft_phase fft_carrier fft_re fft_im}]
-set_input_delay -clock core_clk -max [expr {330 + 377.0}] $fft_inputs
-set_input_delay -clock core_clk -min [expr {0 + 377.0}] $fft_inputs
-set_output_delay -clock core_clk -max [expr {330 - 377.0}] [get_ports fft_ready]
-set_output_delay -clock core_clk -min [expr {0 - 377.0}] [get_ports fft_ready]
+set_input_delay -clock core_clk -max [expr {330 + 313.2}] $fft_inputs
+set_input_delay -clock core_clk -min [expr {0 + 313.2}] $fft_inputs
+set_output_delay -clock core_clk -max [expr {330 - 313.2}] [get_ports fft_ready]
+set_output_delay -clock core_clk -min [expr {0 - 313.2}] [get_ports fft_ready]
 set offset_outputs [get_ports {offset_valid offset_channel offset_value}]
-set_output_delay -clock core_clk -max [expr {376 - 377.0}] $offset_outputs
-set_output_delay -clock core_clk -min [expr {0 - 377.0}] $offset_outputs
+set_output_delay -clock core_clk -max [expr {376 - 313.2}] $offset_outputs
+set_output_delay -clock core_clk -min [expr {0 - 313.2}] $offset_outputs
 
 # west edge, equalizer
 set eq_inputs [get_ports {eq_req_valid eq_req_channel eq_req_carrier}]
-set_input_delay -clock core_clk -max [expr {376 + 377.0}] $eq_inputs
-set_input_delay -clock core_clk -min [expr {0 + 377.0}] $eq_inputs
+set_input_delay -clock core_clk -max [expr {376 + 313.2}] $eq_inputs
+set_input_delay -clock core_clk -min [expr {0 + 313.2}] $eq_inputs
 set eq_outputs [get_ports {eq_req_ready eq_est_valid eq_est_re eq_est_im}]
-set_output_delay -clock core_clk -max [expr {376 - 377.0}] $eq_outputs
-set_output_delay -clock core_clk -min [expr {0 - 377.0}] $eq_outputs
+set_output_delay -clock core_clk -max [expr {376 - 313.2}] $eq_outputs
+set_output_delay -clock core_clk -min [expr {0 - 313.2}] $eq_outputs
 
 # south edge, ahb-lite
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
-set_input_delay -clock fabric_clk -max [expr {1375 + 204.8}] $ahb_inputs
-set_input_delay -clock fabric_clk -min [expr {0 + 204.8}] $ahb_inputs
+set_input_delay -clock fabric_clk -max [expr {1375 + 268.8}] $ahb_inputs
+set_input_delay -clock fabric_clk -min [expr {0 + 268.8}] $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
-set_output_delay -clock fabric_clk -max [expr {1375 - 204.8}] $ahb_outputs
-set_output_delay -clock fabric_clk -min [expr {0 - 204.8}] $ahb_outputs
+set_output_delay -clock fabric_clk -max [expr {1375 - 268.8}] $ahb_outputs
+set_output_delay -clock fabric_clk -min [expr {0 - 268.8}] $ahb_outputs
 
 # core reset
 # core_rst_n is asynchronous and reaches only the first stage of reset_sync here, so one core period bounds it

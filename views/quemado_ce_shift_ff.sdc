@@ -27,41 +27,41 @@ set_load 3 [all_outputs]
 # extraction, mode shift)
 # mean arrival in ps:
 #   clock             ss    ss own        ff    ff own
-#   core_clk       377.0     360.1     228.0     215.0
-#   fabric_clk     204.8     201.3     126.7     123.6
+#   core_clk       313.2     304.2     199.9     191.9
+#   fabric_clk     268.8     258.5     165.5     156.6
 # this file uses the ff arrivals of the sign-off
 
 # scan chains
-set_input_delay -clock core_clk -max [expr {3000 + 228.0}] [get_ports scan_in]
-set_input_delay -clock core_clk -min [expr {0 + 228.0}] [get_ports scan_in]
-set_output_delay -clock core_clk -max [expr {3000 - 228.0}] [get_ports scan_out]
-set_output_delay -clock core_clk -min [expr {0 - 228.0}] [get_ports scan_out]
+set_input_delay -clock core_clk -max [expr {3000 + 199.9}] [get_ports scan_in]
+set_input_delay -clock core_clk -min [expr {0 + 199.9}] [get_ports scan_in]
+set_output_delay -clock core_clk -max [expr {3000 - 199.9}] [get_ports scan_out]
+set_output_delay -clock core_clk -min [expr {0 - 199.9}] [get_ports scan_out]
 
 # east edge, fft engine
 set fft_inputs [get_ports {fft_valid fft_channel fft_phase fft_carrier fft_re fft_im}]
-set_input_delay -clock core_clk -max [expr {330 + 228.0}] $fft_inputs
-set_input_delay -clock core_clk -min [expr {0 + 228.0}] $fft_inputs
-set_output_delay -clock core_clk -max [expr {330 - 228.0}] [get_ports fft_ready]
-set_output_delay -clock core_clk -min [expr {0 - 228.0}] [get_ports fft_ready]
+set_input_delay -clock core_clk -max [expr {330 + 199.9}] $fft_inputs
+set_input_delay -clock core_clk -min [expr {0 + 199.9}] $fft_inputs
+set_output_delay -clock core_clk -max [expr {330 - 199.9}] [get_ports fft_ready]
+set_output_delay -clock core_clk -min [expr {0 - 199.9}] [get_ports fft_ready]
 set offset_outputs [get_ports {offset_valid offset_channel offset_value}]
-set_output_delay -clock core_clk -max [expr {376 - 228.0}] $offset_outputs
-set_output_delay -clock core_clk -min [expr {0 - 228.0}] $offset_outputs
+set_output_delay -clock core_clk -max [expr {376 - 199.9}] $offset_outputs
+set_output_delay -clock core_clk -min [expr {0 - 199.9}] $offset_outputs
 
 # west edge, equalizer
 set eq_inputs [get_ports {eq_req_valid eq_req_channel eq_req_carrier}]
-set_input_delay -clock core_clk -max [expr {376 + 228.0}] $eq_inputs
-set_input_delay -clock core_clk -min [expr {0 + 228.0}] $eq_inputs
+set_input_delay -clock core_clk -max [expr {376 + 199.9}] $eq_inputs
+set_input_delay -clock core_clk -min [expr {0 + 199.9}] $eq_inputs
 set eq_outputs [get_ports {eq_req_ready eq_est_valid eq_est_re eq_est_im}]
-set_output_delay -clock core_clk -max [expr {376 - 228.0}] $eq_outputs
-set_output_delay -clock core_clk -min [expr {0 - 228.0}] $eq_outputs
+set_output_delay -clock core_clk -max [expr {376 - 199.9}] $eq_outputs
+set_output_delay -clock core_clk -min [expr {0 - 199.9}] $eq_outputs
 
 # south edge, ahb-lite
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
-set_input_delay -clock fabric_clk -max [expr {1375 + 126.7}] $ahb_inputs
-set_input_delay -clock fabric_clk -min [expr {0 + 126.7}] $ahb_inputs
+set_input_delay -clock fabric_clk -max [expr {1375 + 165.5}] $ahb_inputs
+set_input_delay -clock fabric_clk -min [expr {0 + 165.5}] $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
-set_output_delay -clock fabric_clk -max [expr {1375 - 126.7}] $ahb_outputs
-set_output_delay -clock fabric_clk -min [expr {0 - 126.7}] $ahb_outputs
+set_output_delay -clock fabric_clk -max [expr {1375 - 165.5}] $ahb_outputs
+set_output_delay -clock fabric_clk -min [expr {0 - 165.5}] $ahb_outputs
 
 # core reset
 # with the synchronizer bypassed, core_rst_n reaches the core registers directly and the tester holds it over many clocks, so one tester period bounds it
