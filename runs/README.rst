@@ -45,6 +45,9 @@ skew-2.0    f6d9563   routed, hold ECO    +18.1     0           +10.3 (3)   none
 signoff-11  488a03d   whole sign-off      +28.1     0           +9.8        n/a         0      39,839 (5)   52,327
 eco-trial2  488a03d   metal-only ECO      +28.0     0           +9.8        n/a         n/a    39,839 (5)   n/a
 release     756294a   whole, --release    +28.1     0           +9.8        n/a         0      39,839 (5)   52,327
+seed1-2.1   (10)      routed, hold ECO    +18.7     0           +10.4 (3)   274 (11)    0      22,791       52,295
+seed5-2.1   (10)      routed, hold ECO    +22.9     0           +10.3 (3)   261 (11)    0      22,776       52,465
+route-2.1   5be6eac   routed, hold ECO    +26.2     0           +10.0 (3)   244 (11)    0      22,729       52,553
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -63,7 +66,12 @@ the medium and the high build of synthesis (``trial-2.0.rst``); slack is the
 flow's own after routing. skew-2.0 is the high build laid out again with the
 tree cells kept in the unit regions (``skew-2.0.rst``). eco-trial2 is the trial
 metal-only change on signoff-11's layout, with the sign-off's figures on the
-variant and no DRC run (``eco-trial-2.0.rst``).
+variant and no DRC run (``eco-trial-2.0.rst``). (10) seed1-2.1 and seed5-2.1
+are the first release 2.1 sources, before the ID revision, built from seeds 1
+and 5 (``synth-2.1.rst``); they were not committed as such. (11) is the global
+router's final congestion total over the gcell edges; no edge was left short
+of tracks, and detailed routing ended with no violation. Earlier rows give
+only whether an edge was left short.
 
 Records
 -------
@@ -145,6 +153,8 @@ Records
 * ``release-2.0.rst``: the release run of 2.0 on 756294a, SIGNOFF PASS
   (``release-2.0-report.txt``), with the same final DEF as signoff-11.
 * ``drc-draws.rst``, "Release 2.0": four DRC draws on release 2.0's layout.
+* ``synth-2.1.rst``: the synthesis seeds of the release 2.1 sources, the area
+  that each drew, and the layouts of seeds 1, 5 and 6.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
