@@ -618,15 +618,17 @@ finding was in the reset and in how the documents state it.
        or high from three fabric cycles before to three core cycles after
        the core reset), the outcome between them free, and the engine's duty
        in the first case.
-     - reading; the bench takes only the keep case
+     - test=core_reset: both resets together clear an offset, a core
+       reset alone and a fabric reset alone keep it; the edges of the guard
+       band are not driven
    * - R2
      - A strobe in the last cycle before the reset is sampled by the engine
        at the edge at which the core enters reset; the interface read as
        dropping it and the specification kept it.
      - medium
      - Both documents keep a strobe sampled at that edge or before.
-     - test=core_reset drives a strobe that the reset cuts off; a strobe
-       sampled at the entry edge is not driven
+     - test=core_reset: a strobe sampled at the entry edge is kept, and one
+       that the reset cuts off is not
    * - R3
      - A carrier 0 accepted at the edge at which the core enters reset was
        not clearly counted; counted one symbol late, the rest of that symbol

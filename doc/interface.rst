@@ -85,6 +85,9 @@ allowed. A symbol of one channel may follow a symbol of any channel.
 * Accepting carrier 5616 of a channel marks that phase as written for the
   channel and queues a correlator pass of the channel, unless a pass of the
   channel is waiting (a running pass does not count).
+* A symbol that a core reset cuts off is not completed. Its carrier 0 counts
+  towards a kept offset, but it marks no phase and queues no pass, and after
+  the sweep the engine starts a symbol at carrier 0.
 * fft_ready can fall at any edge while the extractor's queue could overflow. Under the
   traffic of the FFT engine (at most one pilot in twelve carriers) it stays
   high outside reset.

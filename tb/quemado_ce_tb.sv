@@ -3386,7 +3386,7 @@ module quemado_ce_tb;
     wait_stream_idle();
     @(posedge core_clk);
     #0.05;
-    fall_edge = cycle + 4;
+    fall_edge = cycle + 4 + late;
     offer_edge = fall_edge + sync_delay - 1 - late;
     while (cycle < fall_edge || cycle < offer_edge) begin
       @(posedge core_clk);
@@ -3578,6 +3578,161 @@ module quemado_ce_tb;
                      100.0 * turn_single.largest / FULL_SCALE));
   endtask
 
+  // both channels have two paths about their center, so that the center that a switch sets after a core
+  // reset (-3s) and the zero center after both resets are the true ones
+  localparam int EDGE_CHANNEL = TURN_CHANNEL;
+  localparam int DROP_CHANNEL = 0;
+  localparam int BUS_RESET_EDGES = 6;
+
+  int strobe_lag = 0;
+
+  // refill against the epoch turn
+  task automatic check_refill(int ch, int first_zero);
+    while (zero_count[ch] < first_zero + 8)
+      wait_cycles(16);
+    clear_accuracy(ch);
+    wait_stream_idle();
+    wait_sweeps(1);
+    eq_enabled = 0;
+    wait_orders_done();
+    eq_busy = 0;
+    eq_gap = 0;
+    accuracy_channel = -1;
+    note($sformatf("channel %0d after the refill: %s", ch, accuracy_text(accuracy[SINGLE_EPOCH])));
+    if (accuracy[SINGLE_EPOCH].count < 4 * CARRIERS || accuracy[MIXED_EPOCHS].count > 0 || accuracy_incomplete > 0)
+      fail($sformatf("bench: %0d estimates of one epoch of channel %0d after the refill, %0d of two and %0d with a missing pilot",
+                     accuracy[SINGLE_EPOCH].count, ch, accuracy[MIXED_EPOCHS].count, accuracy_incomplete));
+    if (accuracy[SINGLE_EPOCH].largest > ACCURACY_LIMIT
+        || error_rms(accuracy[SINGLE_EPOCH]) > 1.25 * error_rms(turn_single) + 0.5)
+      fail($sformatf("estimates of channel %0d after the refill are off the channel by %.4f%% rms and %.4f%% at most, channel %0d in the epoch turn %.4f%% and %.4f%%",
+                     ch, 100.0 * error_rms(accuracy[SINGLE_EPOCH]) / FULL_SCALE,
+                     100.0 * accuracy[SINGLE_EPOCH].largest / FULL_SCALE, TURN_CHANNEL,
+                     100.0 * error_rms(turn_single) / FULL_SCALE, 100.0 * turn_single.largest / FULL_SCALE));
+  endtask
+
+  // bus reset at fabric edges
+  task automatic bus_reset_pulse(int edges);
+    @(negedge fabric_clk);
+    ahb_hresetn = 1'b0;
+    repeat (edges) @(negedge fabric_clk);
+    ahb_hresetn = 1'b1;
+    shadow_reset();
+    push_config(cycle - LATENCY - 4, cycle + crossing_cycles + 4);
+  endtask
+
+  task automatic check_all_status();
+    for (int ch = 0; ch < 4; ch++)
+      check_status(ch);
+  endtask
+
+  // results of channels 1 and 0, strobe of channel 0
+  task automatic prepare_reset_offsets();
+    int pair[2] = '{EDGE_CHANNEL, DROP_CHANNEL};
+    watchdog_cycles = cycle + 7 * longint'(pass_cycles) + 600000;
+    set_register(ADDR_CTRL, 32'd2);
+    two_paths(DROP_CHANNEL, -18.0, 18.0);
+    foreach (pair[i]) begin
+      if (model.get_mask(pair[i]) != 0 || model.get_peak_valid(pair[i]) || model.get_pending(pair[i]))
+        fail($sformatf("bench: channel %0d is not fresh", pair[i]));
+      for (int p = 0; p < 4; p++)
+        send_symbol(pair[i]);
+    end
+    foreach (pair[i]) begin
+      while (!(pass_running && pass_ch == pair[i] && model.start_full[pair[i]]) && cycle < watchdog_cycles)
+        wait_cycles(500);
+      send_symbol(pair[i]);
+    end
+    wait_until_result(EDGE_CHANNEL);
+    wait_until_result(DROP_CHANNEL);
+
+    send_symbol(DROP_CHANNEL, 0);
+    wait_stream_idle();
+    wait_cycles(STROBE_LATEST + 2);
+    strobe_lag = int'(strobe_time[DROP_CHANNEL] - zero_time[DROP_CHANNEL]);
+    if (!engine_pending[DROP_CHANNEL] || strobe_lag < 1 || strobe_lag > STROBE_LATEST)
+      fail($sformatf("bench: no offset of channel %0d for the reset tests", DROP_CHANNEL));
+  endtask
+
+  // strobe in the last cycle before the core enters reset
+  task automatic test_edge_strobe();
+    int applied_before;
+    int first_zero;
+    applied_before = engine_applied;
+    reset_after_carrier_zero(EDGE_CHANNEL, strobe_lag + 1, 10, 0);
+    if (strobe_time[EDGE_CHANNEL] != reset_entry - 1 || !engine_pending[EDGE_CHANNEL])
+      fail($sformatf("bench: the strobe of channel %0d came after edge %0d, the core entered reset at edge %0d",
+                     EDGE_CHANNEL, strobe_time[EDGE_CHANNEL], reset_entry));
+    if (!model.get_pending(EDGE_CHANNEL) || !model.get_pending(DROP_CHANNEL))
+      fail("bench: the model dropped an offset that the engine holds");
+    check_all_status();
+
+    // first carrier 0, then a bus reset alone
+    eq_channels = 4'(1 << EDGE_CHANNEL);
+    eq_gap = REQUEST_GAP;
+    eq_enabled = 1;
+    first_zero = zero_count[EDGE_CHANNEL];
+    send_symbol(EDGE_CHANNEL);
+    send_symbol(DROP_CHANNEL, 0);
+    wait_stream_idle();
+    bus_reset_pulse(BUS_RESET_EDGES);
+    set_register(ADDR_DETECT, detect_word(32, 40, KEPT_TARGET, 1));
+    wait_cycles(crossing_cycles + PILOT_SEEN + STATUS_LAG);
+    check_all_status();
+
+    // switch at the third carrier 0, and refill
+    for (int i = 0; i < 14; i++)
+      send_symbol(EDGE_CHANNEL);
+    check_refill(EDGE_CHANNEL, first_zero + 3);
+    check_all_status();
+    if (model.get_epoch(EDGE_CHANNEL) != 1 || model.get_epoch(DROP_CHANNEL) != 0 || !model.get_pending(DROP_CHANNEL)
+        || engine_applied != applied_before + 1)
+      fail($sformatf("bench: epochs %0d and %0d, pending %0d, the engine applied %0d offsets", model.get_epoch(EDGE_CHANNEL),
+                     model.get_epoch(DROP_CHANNEL), model.get_pending(DROP_CHANNEL), engine_applied - applied_before));
+  endtask
+
+  // both resets while channel 0 holds a sent offset
+  task automatic test_both_resets();
+    int applied_before;
+    int first_zero;
+    applied_before = engine_applied;
+    if (!engine_pending[DROP_CHANNEL] || engine_count[DROP_CHANNEL] != 1)
+      fail($sformatf("bench: the engine holds no offset of channel %0d after one carrier 0", DROP_CHANNEL));
+
+    // bus reset low at six fabric edges inside the core reset
+    @(posedge core_clk);
+    #0.29;
+    core_rst_n = 1'b0;
+    reset_fall = cycle;
+    reset_entry = -1;
+    reset_rise = -1;
+    bus_reset_pulse(BUS_RESET_EDGES);
+    wait_cycles(4);
+    @(posedge core_clk);
+    #0.41;
+    core_rst_n = 1'b1;
+    reset_rise = cycle;
+    wait_running();
+    set_register(ADDR_DETECT, detect_word(32, 40, KEPT_TARGET, 1));
+    wait_cycles(crossing_cycles + STATUS_LAG);
+    if (model.get_pending(DROP_CHANNEL) || engine_pending[DROP_CHANNEL])
+      fail($sformatf("bench: an offset of channel %0d is left after both resets", DROP_CHANNEL));
+    check_all_status();
+
+    // carriers 0 that would have switched, and refill
+    eq_channels = 4'(1 << DROP_CHANNEL);
+    eq_gap = REQUEST_GAP;
+    eq_enabled = 1;
+    first_zero = zero_count[DROP_CHANNEL];
+    for (int i = 0; i < 12; i++)
+      send_symbol(DROP_CHANNEL);
+    check_refill(DROP_CHANNEL, first_zero);
+    check_all_status();
+    if (model.get_epoch(DROP_CHANNEL) != 0 || model.get_pending(DROP_CHANNEL) || engine_applied != applied_before)
+      fail($sformatf("bench: channel %0d has epoch %0d and pending %0d after both resets, the engine applied %0d offsets",
+                     DROP_CHANNEL, model.get_epoch(DROP_CHANNEL), model.get_pending(DROP_CHANNEL),
+                     engine_applied - applied_before));
+  endtask
+
   // run
 
   initial begin
@@ -3611,6 +3766,9 @@ module quemado_ce_tb;
         test_core_reset();
         test_epoch_turn();
         test_kept_offset();
+        prepare_reset_offsets();
+        test_edge_strobe();
+        test_both_resets();
       end
       "fabric_reset": test_fabric_reset();
       "registers": test_registers();
