@@ -13,14 +13,14 @@ Views
 ``make views`` writes the views of the routed block into ``build/views/``,
 each corner in a session of its own, so that no corner's delays reach another
 corner's view: in the committed models, the rising delay from fabric_clk to
-``ahb_hreadyout`` at the least load and slew is 316.2 ps in
-``quemado_ce_ss.lib`` and 184.7 ps in ``quemado_ce_ff.lib``, so the fast view
+``ahb_hreadyout`` at the least load and slew is 424.7 ps in
+``quemado_ce_ss.lib`` and 234.1 ps in ``quemado_ce_ff.lib``, so the fast view
 does not carry the slow corner's delays. The small views are committed under
 ``views/``, and the sign-off run holds them equal to the ones just built.
-Section "Release 2.0 against release 1.3" gives the figures of release 2.0
-(run signoff-11) that the top sees. The later sections give release 1.3's
-figures (run signoff-10, the metal-only variant of release 1.2's layout),
-unless a paragraph names another run.
+Section "Release 2.1 against releases 2.0 and 1.3" gives the figures of
+release 2.1 (run signoff-12) that the top sees. The later sections give
+release 1.3's figures (run signoff-10, the metal-only variant of release 1.2's
+layout), unless a paragraph names another run.
 
 ==========================  =========  ===========================================
 view                        committed  made from the routed database by
@@ -187,40 +187,44 @@ the largest difference was 0.62 ps at SS (setup at ``offset_valid``) and
 beside their pins, the ``fft_*`` inputs differed by up to 7.1 ps, because the
 model gives an input's wire as one lumped load.
 
-Release 2.0 against release 1.3
--------------------------------
+Release 2.1 against releases 2.0 and 1.3
+----------------------------------------
 
-Release 2.0 is a drop-in for release 1.3 with core_clk at 869 ps. Its LEF
-abstract and pin order equal release 1.3's byte for byte, and the integration
-check holds them to the copies in ``views/release-1.3/``. The function, the
-ports, the protocols and the 16-cycle latency are the same, and both releases
-read ID as 0x5143_02LL. What changes for the top:
+Release 2.1 takes the place of release 2.0 with core_clk at 869 ps, and of
+release 1.3 at any period up to 941 ps. Its LEF abstract and pin order equal
+release 1.3's byte for byte, and the integration check holds them to the
+copies in ``views/release-1.3/``. The ports, the protocols and the 16-cycle
+latency are the same. Its function differs in two points, and ID reads
+0x5143_03LL (``interface.rst``, "Timing offsets" and "Resets"): the FFT
+engine must deliver carrier 2808 at DC, and a top that resets both of the
+block's domains together must have the engine drop the offsets that it has
+not applied. What changes for the top:
 
-==============================  =====================  =====================
-figure                          release 1.3            release 2.0
-==============================  =====================  =====================
-core_clk period                 941 ps                 869 ps
-core_clk minimum period, SS     915.0 ps               842.4 ps
+==============================  ===================  ===================  ===================
+figure                          release 1.3          release 2.0          release 2.1
+==============================  ===================  ===================  ===================
+core_clk period                 941 ps               869 ps               869 ps
+core_clk minimum period, SS     915.0 ps             842.4 ps             842.8 ps
 model
-core_clk minimum period, FF     525.9 ps               492.0 ps
+core_clk minimum period, FF     525.9 ps             492.0 ps             497.8 ps
 model
-fabric_clk minimum period,      1,095.2 / 614.6 ps     1,029.7 / 605.0 ps
+fabric_clk minimum period,      1,095.2 / 614.6 ps   1,029.7 / 605.0 ps   1,358.9 / 746.4 ps
 SS / FF model
-core_clk mean arrival at the    338.4 / 209.0 ps       377.0 / 228.0 ps
+core_clk mean arrival at the    338.4 / 209.0 ps     377.0 / 228.0 ps     313.2 / 199.9 ps
 registers, SS / FF (SDC views)
-fabric_clk mean arrival, SS /   281.3 / 172.0 ps       204.8 / 126.7 ps
+fabric_clk mean arrival, SS /   281.3 / 172.0 ps     204.8 / 126.7 ps     268.8 / 165.5 ps
 FF (SDC views)
-==============================  =====================  =====================
+==============================  ===================  ===================  ===================
 
 The outside delays of every port are the same at both clocks, so the time
-inside the block falls by 72 ps: 539 ps for ``fft_*`` and 493 ps for
-``offset_*`` and ``eq_*``. The top's tree must balance core_clk to the later
-mean of release 2.0, about 39 ps later at SS than release 1.3's, and
-fabric_clk to a mean about 77 ps earlier, and take the new Liberty arcs. The
-minimum periods above are the models' own: each is the period less the worst
-setup slack of the paths between registers of that clock inside the block, in
-the model's session. A release 2.0 block may also run core_clk at any period
-up to 941 ps.
+inside the block is 539 ps for ``fft_*`` and 493 ps for ``offset_*`` and
+``eq_*`` at 869 ps. The top's tree must balance core_clk to release 2.1's
+mean, 63.8 ps earlier at SS than release 2.0's, and fabric_clk to a mean
+64.0 ps later, and take the new Liberty arcs. The minimum periods are the
+models' own: each is the period less the worst setup slack of the paths
+between registers of that clock inside the block, in the model's session. For
+release 2.1 they were read from run signoff-12's database between its
+flip-flops, latches left out, by a report that is not a make target.
 
 Outline and pins
 ----------------
@@ -268,7 +272,7 @@ the block's figure should be taken again with its views.
 Clocks and resets
 -----------------
 
-``core_clk`` (869 ps in release 2.0, 941 ps up to release 1.3) and
+``core_clk`` (869 ps from release 2.0, 941 ps up to release 1.3) and
 ``fabric_clk`` (2.5 ns) are asynchronous. The top drives each from a buffer no
 weaker than ``BUFx2_ASAP7_75t_R``. Each clock has
 its own tree inside the block, so the top balances its tree to the mean

@@ -48,6 +48,7 @@ release     756294a   whole, --release    +28.1     0           +9.8        n/a 
 seed1-2.1   (10)      routed, hold ECO    +18.7     0           +10.4 (3)   274 (11)    0      22,791       52,295
 seed5-2.1   (10)      routed, hold ECO    +22.9     0           +10.3 (3)   261 (11)    0      22,776       52,465
 route-2.1   5be6eac   routed, hold ECO    +26.2     0           +10.0 (3)   244 (11)    0      22,729       52,553
+signoff-12  5eb7873   whole sign-off      +33.9     0           +9.4        n/a         0      39,839 (5)   52,549
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -155,11 +156,14 @@ Records
 * ``drc-draws.rst``, "Release 2.0": four DRC draws on release 2.0's layout.
 * ``synth-2.1.rst``: the synthesis seeds of the release 2.1 sources, the area
   that each drew, and the layouts of seeds 1, 5 and 6.
+* ``signoff-12.rst``: the whole run of record of release 2.1, SIGNOFF PASS,
+  with release 2.0's figures beside it (``signoff-12-report.txt``,
+  ``signoff.csv``).
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
   markers.
 
-The picture of the routed layout of signoff-11 is ``layout.png``, with the clock gates and the spare islands marked, and the
+The picture of the routed layout of signoff-12 is ``layout.png``, with the clock gates and the spare islands marked, and the
 worst path of place-05 is in ``place-05-paths.txt``. place-05 is the run of the CI flow on a clean checkout
 of commit 256bc8f, which took 8 min 41 s in all.
