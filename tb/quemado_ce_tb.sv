@@ -1748,14 +1748,17 @@ module quemado_ce_tb;
     note($sformatf("%0d lanes, %0d cycles a pass", lanes, pass_cycles));
   endtask
 
-  // core reset pulse with the pin moved off the clock edges; hold 0 keeps it low across one edge
-  task automatic pulse_core_reset(int hold);
+  // core reset pulse with the pin moved off the clock edges; hold 0 keeps it low across one edge, and
+  // bus_edges holds ahb_hresetn low at that many fabric edges inside it
+  task automatic pulse_core_reset(int hold, int bus_edges = 0);
     @(posedge core_clk);
     #0.29;
     core_rst_n = 1'b0;
     reset_fall = cycle;
     reset_entry = -1;
     reset_rise = -1;
+    if (bus_edges > 0)
+      bus_reset_pulse(bus_edges);
     if (hold > 0)
       wait_cycles(hold);
     @(posedge core_clk);
@@ -3454,13 +3457,7 @@ module quemado_ce_tb;
     applied_before = engine_applied;
     for (int i = 0; i < 8; i++)
       send_symbol(TURN_CHANNEL);
-    wait_stream_idle();
-    wait_sweeps(2);
-    eq_enabled = 0;
-    wait_orders_done();
-    eq_busy = 0;
-    eq_gap = 0;
-    accuracy_channel = -1;
+    end_scan(2);
     set_register(ADDR_DETECT, detect_word(32, 40, KEPT_TARGET, 1));
     check_status(TURN_CHANNEL);
     if (offsets_expected != offsets_before + 1 || engine_applied != applied_before + 1 || model.get_epoch(TURN_CHANNEL) != 1)
@@ -3547,16 +3544,7 @@ module quemado_ce_tb;
       send_symbol(KEPT_CHANNEL);
 
     // estimates 8 to 12 symbols after the move
-    while (zero_count[KEPT_CHANNEL] < kept_zero + 10)
-      wait_cycles(16);
-    clear_accuracy(KEPT_CHANNEL);
-    wait_stream_idle();
-    wait_sweeps(1);
-    eq_enabled = 0;
-    wait_orders_done();
-    eq_busy = 0;
-    eq_gap = 0;
-    accuracy_channel = -1;
+    check_refill(KEPT_CHANNEL, kept_zero, 10);
     drop_on_reset = 0;
     for (int ch = TURN_CHANNEL; ch <= LATE_CHANNEL; ch++)
       check_status(ch);
@@ -3564,18 +3552,6 @@ module quemado_ce_tb;
         || engine_applied != applied_before + 2)
       fail($sformatf("bench: epochs %0d, %0d and %0d, the engine applied %0d offsets", model.get_epoch(TURN_CHANNEL),
                      model.get_epoch(KEPT_CHANNEL), model.get_epoch(LATE_CHANNEL), engine_applied - applied_before));
-
-    // as good as the single-epoch estimates of channel 1, which had the same paths about its center and no reset
-    note($sformatf("after the refill: %s", accuracy_text(accuracy[SINGLE_EPOCH])));
-    if (accuracy[SINGLE_EPOCH].count < 4 * CARRIERS || accuracy[MIXED_EPOCHS].count > 0 || accuracy_incomplete > 0)
-      fail($sformatf("bench: %0d estimates of one epoch after the refill, %0d of two and %0d with a missing pilot",
-                     accuracy[SINGLE_EPOCH].count, accuracy[MIXED_EPOCHS].count, accuracy_incomplete));
-    if (accuracy[SINGLE_EPOCH].largest > ACCURACY_LIMIT
-        || error_rms(accuracy[SINGLE_EPOCH]) > 1.25 * error_rms(turn_single) + 0.5)
-      fail($sformatf("estimates of channel %0d after the refill are off the channel by %.4f%% rms and %.4f%% at most, without the reset %.4f%% and %.4f%%",
-                     KEPT_CHANNEL, 100.0 * error_rms(accuracy[SINGLE_EPOCH]) / FULL_SCALE,
-                     100.0 * accuracy[SINGLE_EPOCH].largest / FULL_SCALE, 100.0 * error_rms(turn_single) / FULL_SCALE,
-                     100.0 * turn_single.largest / FULL_SCALE));
   endtask
 
   // both channels have two paths about their center, so that the center that a switch sets after a core
@@ -3586,18 +3562,24 @@ module quemado_ce_tb;
 
   int strobe_lag = 0;
 
-  // refill against the epoch turn
-  task automatic check_refill(int ch, int first_zero);
-    while (zero_count[ch] < first_zero + 8)
-      wait_cycles(16);
-    clear_accuracy(ch);
+  // the stream drained, the scan stopped and its requests answered
+  task automatic end_scan(int sweeps);
     wait_stream_idle();
-    wait_sweeps(1);
+    wait_sweeps(sweeps);
     eq_enabled = 0;
     wait_orders_done();
     eq_busy = 0;
     eq_gap = 0;
     accuracy_channel = -1;
+  endtask
+
+  // refill against the epoch turn, as good as channel 1's single-epoch estimates, which had the same paths
+  // about their center and no reset
+  task automatic check_refill(int ch, int first_zero, int symbols);
+    while (zero_count[ch] < first_zero + symbols)
+      wait_cycles(16);
+    clear_accuracy(ch);
+    end_scan(1);
     note($sformatf("channel %0d after the refill: %s", ch, accuracy_text(accuracy[SINGLE_EPOCH])));
     if (accuracy[SINGLE_EPOCH].count < 4 * CARRIERS || accuracy[MIXED_EPOCHS].count > 0 || accuracy_incomplete > 0)
       fail($sformatf("bench: %0d estimates of one epoch of channel %0d after the refill, %0d of two and %0d with a missing pilot",
@@ -3682,7 +3664,7 @@ module quemado_ce_tb;
     // switch at the third carrier 0, and refill
     for (int i = 0; i < 14; i++)
       send_symbol(EDGE_CHANNEL);
-    check_refill(EDGE_CHANNEL, first_zero + 3);
+    check_refill(EDGE_CHANNEL, first_zero + 3, 8);
     check_all_status();
     if (model.get_epoch(EDGE_CHANNEL) != 1 || model.get_epoch(DROP_CHANNEL) != 0 || !model.get_pending(DROP_CHANNEL)
         || engine_applied != applied_before + 1)
@@ -3699,18 +3681,7 @@ module quemado_ce_tb;
       fail($sformatf("bench: the engine holds no offset of channel %0d after one carrier 0", DROP_CHANNEL));
 
     // bus reset low at six fabric edges inside the core reset
-    @(posedge core_clk);
-    #0.29;
-    core_rst_n = 1'b0;
-    reset_fall = cycle;
-    reset_entry = -1;
-    reset_rise = -1;
-    bus_reset_pulse(BUS_RESET_EDGES);
-    wait_cycles(4);
-    @(posedge core_clk);
-    #0.41;
-    core_rst_n = 1'b1;
-    reset_rise = cycle;
+    pulse_core_reset(4, BUS_RESET_EDGES);
     wait_running();
     set_register(ADDR_DETECT, detect_word(32, 40, KEPT_TARGET, 1));
     wait_cycles(crossing_cycles + STATUS_LAG);
@@ -3725,7 +3696,7 @@ module quemado_ce_tb;
     first_zero = zero_count[DROP_CHANNEL];
     for (int i = 0; i < 12; i++)
       send_symbol(DROP_CHANNEL);
-    check_refill(DROP_CHANNEL, first_zero);
+    check_refill(DROP_CHANNEL, first_zero, 8);
     check_all_status();
     if (model.get_epoch(DROP_CHANNEL) != 0 || model.get_pending(DROP_CHANNEL) || engine_applied != applied_before)
       fail($sformatf("bench: channel %0d has epoch %0d and pending %0d after both resets, the engine applied %0d offsets",
