@@ -49,6 +49,7 @@ seed1-2.1   (10)      routed, hold ECO    +18.7     0           +10.4 (3)   274 
 seed5-2.1   (10)      routed, hold ECO    +22.9     0           +10.3 (3)   261 (11)    0      22,776       52,465
 route-2.1   5be6eac   routed, hold ECO    +26.2     0           +10.0 (3)   244 (11)    0      22,729       52,553
 signoff-12  5eb7873   whole sign-off      +33.9     0           +9.4        n/a         0      39,839 (5)   52,549
+release     f7c64ee   whole, --release    +33.9     0           +9.4        n/a         0      39,839 (5)   52,549
 ==========  ========  ==================  ========  ==========  ==========  ==========  =====  ===========  ======
 
 Notes: (1) is the synthesis tool's own estimate of the layout, with ideal
@@ -159,6 +160,8 @@ Records
 * ``signoff-12.rst``: the whole run of record of release 2.1, SIGNOFF PASS,
   with release 2.0's figures beside it (``signoff-12-report.txt``,
   ``signoff.csv``).
+* ``release-2.1.rst``: the release run of 2.1 on f7c64ee, SIGNOFF PASS
+  (``release-2.1-report.txt``), with the same final DEF as signoff-12.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
