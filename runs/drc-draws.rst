@@ -266,3 +266,29 @@ windows. The 245 windows never checked hold a median of 2 signal wire shapes,
 against 3,256 in those checked; most lie over the four banks and in the north
 and south ends, where the draw, which favours windows with many wires, seldom
 lands.
+
+Release 2.1
+-----------
+
+Release 2.1 is laid out again on every layer, so only draws on its layout
+count. The three seeded draws ran on the build of the run of record
+signoff-12, whose final DEF the release run built again byte for byte, each
+with ``-j 4`` side by side after the release run:
+
+.. code-block:: sh
+
+   signoff run signoff/quemado_ce.toml --only drc --seed N -j 4 --out <folder>
+   make drc-coverage DRC_RUNS="<signoff-12 folder> <seed 1> <seed 2> <seed 3>"
+
+==============  ======  =======  ====  =======  ======  ======  ======
+run             seed    windows  new   covered  judged  stock   time
+==============  ======  =======  ====  =======  ======  ======  ======
+signoff-12      none    81       81    81       0       40,173  in run
+seed1           1       81       50    131      0       40,088  14 min
+seed2           2       81       20    151      0       38,293  14 min
+seed3           3       81       15    166      0       40,747  14 min
+==============  ======  =======  ====  =======  ======  ======  ======
+
+No draw found a marker in a judged rule. The four draws checked 166 of the 405
+windows. The 239 windows never checked hold a median of 3 signal wire shapes,
+against 3,302 in those checked; 132 of them lie over the four banks.

@@ -467,3 +467,17 @@ The situations that the argument above names were reached: a pass one cycle
 after the previous one, 11 cycles from ``pass_on`` to the first accumulate,
 and two core resets with a pass on and another queued. The miters and the
 other inductions were not run again.
+
+On the sources of release 2.1 (commit 2698c26) the drawn survivor is number
+102, the same change as mutant 100, which ``tests/cases/mutant_default_100.patch``
+still makes. Its induction (``make mutant-induction MUTANTS=default_100``)
+pairs 189 registers and leaves 4 to the invariants; the base case passes and
+the step fails after 4 s at ``u_detector.pending_q[3]`` and
+``u_detector.sent_q[3]``, registers that a core reset now keeps and that the
+miter starts from unpaired values. The lock-step simulation
+(``make mutant-lockstep MUTANTS="none default_100"``) ran the twelve bench
+runs, 8,143,335 core cycles: ``run_re[0]`` differed in 7,502,283 cycles and no
+output differed in any cycle, and the unchanged entry differed nowhere. The
+shortest gap between passes was 1 cycle, 11 cycles lay from ``pass_on`` to the
+first accumulate, and 3 core resets came with a pass on and another queued.
+The miters and the other inductions were not run again.

@@ -111,6 +111,7 @@ passed.
 Not run
 -------
 
-The DRC deck checked the run's own draw of 81 of the 405 windows; no further
-draw was made on this layout. Figures on paths through the SRAMs are
-estimates, since their timing view is typical only.
+The DRC deck checked the run's own draw of 81 of the 405 windows; three
+further draws on this layout are in ``runs/drc-draws.rst``, "Release 2.1".
+Figures on paths through the SRAMs are estimates, since their timing view is
+typical only.
