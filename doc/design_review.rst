@@ -185,12 +185,12 @@ Later findings
    * - L2
      - A pass that stores a result while the channel's previous result is
        still waiting did not restart the detector's two-cycle wait, so a
-       carrier 0 at the store edge or the next one applied the new center with
-       the previous result's offset decision.
+       carrier 0 reaching the detector at the store edge or the next one
+       applied the new center with the previous result's offset decision.
      - medium
-     - A store clears the channel's wait, so a carrier 0 within two cycles
-       after any store applies nothing and the new result waits for the next
-       carrier 0. The specification states the rule.
+     - A store restarts the channel's wait, so no carrier 0 applies the new
+       center with an older offset decision. The specification ("Echo
+       detector") gives the edges at the ports.
      - test=overwrite, which moves its carrier 0 one edge at a time until
        the probes bracket the two-cycle wait after the store, and fails on the
        RTL before the fix

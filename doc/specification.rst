@@ -196,7 +196,8 @@ N = ceil(256/L) x 1,873 cycles plus the cycles in which the pilot's bank is
 taken by a unit of higher priority. When carrier 5616 is accepted at edge t
 with the correlator idle, the core's BUSY is 1 from edge t + 3, the detector
 takes the pass start (THRESHOLD, mask and epoch) at edge t + 5, and without
-stalls the pass ends at edge t + N + 23. At that edge the detector stores
+stalls the pass ends at edge t + N + 23 at L = 3 and t + N + 22 at L = 2 (the
+end edge holds for these two lane counts). At that edge the detector stores
 peak, the result and PASSES of a valid pass, and BUSY falls unless another
 pass waits.
 The registers show BUSY and PASSES after the status crossing.
@@ -242,9 +243,10 @@ release 1.3, no offset is due while the core's copy of CTRL[3] OFFSET_HOLD is
 
 A result is always applied whole, its center with its own offset decision. A
 result stored while an earlier one of the channel is still waiting replaces
-it, and the earlier one is never applied. A carrier 0 accepted within two
-cycles after a result is stored applies no result, and the stored result waits
-for the channel's next carrier 0.
+it, and the earlier one is never applied. A carrier 0 accepted at the edge at
+which a result is stored, or later, applies it. When the result replaces a
+waiting one, a carrier 0 accepted at either of the two edges before the store
+applies neither, and the new result waits for the channel's next carrier 0.
 
 Offset switch. The FFT engine applies an offset from the third symbol of that
 channel whose carrier 0 it delivers after the offset strobe. When the extractor

@@ -162,6 +162,9 @@ Records
   ``signoff.csv``).
 * ``release-2.1.rst``: the release run of 2.1 on f7c64ee, SIGNOFF PASS
   (``release-2.1-report.txt``), with the same final DEF as signoff-12.
+* ``store-edge-2.1.rst``: the simulation at two and three lanes that gives
+  the specification its store edge of a pass result and the carriers 0 that
+  apply it.
 * ``eco-1.3.rst``: the metal-only change of release 1.3 on the rebuilt base,
   its record, hold on the new flip-flops and the trials before it; eco-1.3 is
   the stage's own figure on the flow's extraction, with the router's count of
